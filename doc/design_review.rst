@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the requirements alone.
+Each row is a case that broke the plan as it then stood, the fix now in the
+specification, and the run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A select to the same slice as a feedback one cycle earlier waited
+       behind the feedback's blacklist check, so it answered in 14 cycles
+       and the sustained workload took 11 to 13.
+     - serious
+     - Selects and feedback both leave the top in cycle 1. The checked
+       fresh value follows its event two cycles later on ``ev_fresh_*``.
+     - ``workload`` (``select_latency_cycles``), ``latency`` (8 cycles two
+       cycles behind a feedback to the same destination)
+   * - R2
+     - One slice input register gives one credit and a 3 to 4 cycle loop,
+       so four slices take at most 1.33 events a cycle against 2.
+     - serious
+     - A 4-entry slice input queue and 4 credits. The 4-cycle loop is
+       derived in the plan.
+     - ``workload`` (``select_per_kcycle``, ``feedback_per_kcycle``)
+   * - R3
+     - With a threshold of 1 at one ECN feedback a cycle, an 8-entry insert
+       queue overflows while about ten feedbacks are past the port, and
+       notices have no back-pressure.
+     - serious
+     - A 16-entry queue. Every non-ack feedback reserves an entry at
+       acceptance and every such event returns a notice. ``fb_ready``
+       drops when no entry is free.
+     - ``retire`` (every pair checked through later hits, and
+       ``RETIRE_COUNT``)
+   * - R4
+     - A core reset after ``reg_ack`` rose made the still-high request look
+       new, so the write was repeated over the defaults and a stale
+       acknowledge followed.
+     - serious
+     - The four-phase state lives on ``reg_clk``. Requests and completions
+       cross as toggles, realigned after either reset by a handshake (see
+       R13).
+     - ``core_reset``
+   * - R5
+     - ``reg_req`` synchronized straight into the core could be acted on
+       within 2.7 ns while ``reg_wdata`` is still inside its 4 ns budget.
+     - serious
+     - Every register port input is registered on ``reg_clk`` before it
+       crosses.
+     - ``func`` timing of the register port, crossings check
+   * - R6
+     - A registered ready stayed high into the cycle in which ``rst_n``
+       fell, so a transfer could complete while the logic reset.
+     - minor
+     - Both readies, and ``sel_resp_valid``, are forced low by the raw
+       reset.
+     - ``core_reset``
+   * - R7
+     - At one non-ack feedback a cycle every lookup slot is taken, so a
+       slot written invalid after a blacklist hit was never refilled.
+     - minor
+     - A pending refill books a lookup slot by dropping ``fb_ready`` for
+       one cycle.
+     - ``refill``
+   * - R8
+     - BIST started with selects in flight met responses with no
+       back-pressure and queued events on the SRAMs.
+     - minor
+     - The readies drop and BIST waits until every queue, the reorder
+       buffer and the insert queue are empty.
+     - ``bist``
+   * - R9
+     - A record acknowledged 70 ticks ago has age 6 and beats one
+       acknowledged 10 ticks ago.
+     - minor
+     - ``STAMP_SHIFT`` resets to 10, and the wrapped age is specified and
+       modelled.
+     - ``stamp_wrap``
+   * - R10
+     - A value that its destination retired a few cycles before a
+       candidate's lookup can be issued again.
+     - minor
+     - The specification bounds the window at 40 cycles. The reference
+       model reports a candidate inside it as undecided, and no seed in use
+       reaches it.
+     - every run (the model's window check)
+   * - R11
+     - A 35 um band around a 20.33 um bank left gaps over 12 um.
+     - minor
+     - The band is a bank high plus 12 um of rows, with the banks against
+       the spine.
+     - floorplan check in CI
+   * - R12
+     - The cells limits are twice the estimates.
+     - minor
+     - No change. The limits are ceilings, and the estimates stay the
+       planned size against which ``POOL_DEPTH`` is set.
+     - first synthesis counts in ``runs/``
+   * - R13
+     - After a completed write both toggles are 1. A second write flips
+       the request toggle to 0, and a core reset clears the core's copies
+       to 0 before it sees the request. The register side reads the
+       completion toggle falling to 0 as its answer and acknowledges a
+       write that was never performed. A reset after the first write
+       instead repeats it.
+     - serious
+     - The register side clears its toggles after either reset and raises
+       a flag. The core side acts on requests only after it has seen that
+       flag, and the register side sends only after the core has answered
+       it. An unacknowledged request is resent once after the realignment.
+     - ``core_reset`` (reset during the second of two writes)
+   * - R14
+     - With two free insert entries, an urgent insert took bank 0 from the
+       lookup of a loss feedback already on the spine. The check slipped a
+       cycle and the fresh value reached the slice after its update, so a
+       retiring slot took a stale value.
+     - serious
+     - A lookup is never displaced. Inserts use a bank only in cycles
+       without a lookup on it, and when few entries are free ``fb_ready``
+       drops in alternate cycles, booked one cycle ahead, so that inserts
+       get free bank cycles.
+     - ``retire`` (one-bank stretch with the insert queue nearly full)
+   * - R15
+     - A lookup reads one word, so two pairs with one index cannot both be
+       found, and the plan did not say which survives. A model of "4,096
+       retired entries" would reject both.
+     - minor
+     - The index function is specified and the blacklist is
+       direct-mapped: the later pair replaces the earlier one. Pairs of one
+       index come from one slice, so the order is that of acceptance. The
+       model holds the same table.
+     - ``refill`` (two pairs on one index, each offered again)
+   * - R16
+     - With the stamp taken in the slice, an ack that waits in a queue
+       across a tick boundary gets a later stamp than one that does not,
+       so the outcome depends on queueing that the ports cannot see.
+     - minor
+     - The stamp is taken at acceptance and carried with the event
+       (``ev_stamp``). A refill carries its retiring event's stamp.
+     - ``stamp_wrap``, ``workload``
+   * - R17
+     - With one count for feedback and refill candidates, a refill taken
+       between feedbacks shifts every later value by a timing that the
+       ports cannot see.
+     - minor
+     - Refill candidates have their own count (hash source bit 1), so the
+       feedback sequence depends only on acceptance order.
+     - ``refill``

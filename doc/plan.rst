@@ -1,0 +1,274 @@
+Malchow-EVM plan
+================
+
+Malchow-EVM keeps the entropy values that an Ultra Ethernet NIC uses to
+spread a flow's packets over network paths. For each of 1,024 destinations it
+holds a pool of ``POOL_DEPTH`` 32-bit records. The transmit scheduler asks
+for a value with a select, the receive pipeline reports how a value fared
+with a feedback event, and a value that collects too many ECN marks, losses
+or timeouts is retired into a blacklist and replaced by a fresh one. The
+block runs at 1.1 GHz (909 ps) at the SS corner of ASAP7 (0.63 V, 100 C),
+with hold also signed off at FF. The behaviour at the ports is specified in
+:doc:`interface`. This page is the implementation plan: how the work is
+divided, the pipeline, the sizes and margins and where they come from, the
+clocks, the test structures and the floorplan.
+
+Partitioning
+------------
+
+The block is one top level, ``evm_top``, and one hardened partition,
+``evm_slice``, placed four times as ``u_slice0`` to ``u_slice3``. Slice ``n``
+owns the destinations whose two low bits are ``n``, and ``dest[9:2]`` is its
+row address. A slice holds four single-port 256x64 SRAMs, and a row across
+them is one destination's pool: record ``s`` is in SRAM ``s / 2`` at bit
+``32 x (s mod 2)``. The top holds the dispatcher, the generator with its two
+2048x39 blacklist banks, the register port and the test controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``evm_slice_pipe``
+     - slice
+     - Input queue, SRAM read, forwarding, update, merge and write-back
+   * - ``evm_slice_pick``
+     - slice
+     - Least-recently-good choice over the forwarded row
+   * - ``evm_slice_bist``
+     - slice
+     - March C- over the slice's four SRAMs
+   * - ``evm_dispatch``
+     - top
+     - Port registers, steering, per-slice queues and credits, select tags
+       and the reorder buffer, the time base
+   * - ``evm_generator``
+     - top
+     - Hash, blacklist lookup and insert queue, refills, fill and the BIST
+       sequence
+   * - ``evm_regs``, ``evm_reg_port``
+     - top
+     - Register file in the core domain, four-phase handshake on
+       ``reg_clk``
+   * - ``evm_top_bist``
+     - top
+     - March C- over both blacklist banks
+   * - ``evm_test_ctrl``
+     - top
+     - Five-phase shift ring, the five group clock gates and the test clock
+       mux
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
+(``evm_sram_256x64``, ``evm_sram_2048x39``, ``evm_clock_gate``,
+``evm_clock_mux``, ``evm_sync``, ``evm_reset_sync``).
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a port accepts an event. Every crossing between
+the top and a slice is one full cycle from a top register to a slice register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Top
+     - Slice
+   * - 0
+     - Port input register, ``now`` sampled
+     -
+   * - 1
+     - Steer and tag into the spine register, hash of a feedback's
+       candidate
+     -
+   * - 2
+     - Blacklist bank read and insert queue search
+     - Spine wire into the slice input queue
+   * - 3
+     - Compare, ``{value, clean}`` into the fresh-value spine register
+     - SRAM read (read cycles only)
+   * - 4
+     -
+     - SRAM data into the row register, fresh value joins its event
+   * - 5
+     -
+     - Forward mux, then update and merge, or the pick
+   * - 6
+     - Response over the spine into the top's response register
+     - SRAM write from the write-back register
+   * - 7
+     - Reorder buffer into the port output register
+     -
+   * - 8
+     - ``sel_resp_valid`` at the port
+     -
+
+A slice reads its SRAMs in every other cycle and writes in the cycles
+between, so a read and a write-back never meet on the single port. A select
+that reaches its slice in a write cycle waits one cycle and answers in 9. The
+time base is aligned so that a select accepted at even ``C`` finds a read
+cycle.
+
+The next event to the same row reads two cycles after the previous one, one
+cycle before that event's write lands, so it takes the row from the
+write-back register. An event four or more cycles later reads the SRAM after
+the write. Forwarding therefore reaches back exactly one event, and the
+forward mux and the update share cycle 5.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+A slice must take one event every two cycles. The credit loop is four
+cycles: the top launches in cycle ``L``, the event is in the slice queue at
+the end of ``L + 1``, the earliest pop is in ``L + 2``, ``credit_return``
+is high in ``L + 3`` and the top can launch on that credit again in
+``L + 4``. One credit therefore carries 0.25 events a cycle, and two carry
+the required 0.5. The read phase costs up to one more cycle per event, so
+the slice queue has four entries and the top starts with four credits. The
+top keeps its own 4-entry queue per slice, for the cycles in which a select
+and a feedback of one cycle go to one slice, and a 16-entry reorder buffer.
+A select holds a tag for 8 to 10 cycles, so at one select a cycle at most
+10 tags are in use.
+
+Fresh values and the blacklist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A non-ack feedback's candidate is hashed in cycle 1, looked up in cycle 2
+and compared in cycle 3, and it reaches the slice two cycles behind its
+event. An event's update starts at least three cycles after it enters the
+slice queue, so the value is always there in time. The hash and the index
+are XOR-and-rotate networks of four to five XOR levels, well inside a
+cycle.
+
+A lookup takes one bank in cycle 2 and is never displaced. An insert takes
+a bank in any cycle in which no lookup uses it. The bank is ``dest[0]``,
+so in the sustained workload lookups alternate between the banks and the
+other bank is free in every cycle. The insert queue holds 16 entries. Every
+non-ack feedback reserves one at acceptance and frees it when its notice
+arrives, about 7 cycles later without contention and up to about 23 with
+full queues. At one feedback a cycle this keeps 7 to 10 entries reserved and
+leaves 6 or more for pairs waiting to be written. An insert waits at most
+one cycle for its bank while lookups alternate, so the queue drains up to
+one pair a cycle and one feedback a cycle holds while fewer than one in
+three retires, with margin for random destinations. When four or fewer
+entries are free, ``fb_ready`` drops in alternate cycles, which guarantees
+an insert at least every other cycle, and it drops fully when no entry can
+be reserved. No notice is ever dropped.
+
+Reset, fill and BIST
+~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the generator clears both banks, 2,048 cycles with the
+banks in parallel, while it sends one fill write a cycle for every record.
+The fill takes 1,024 x ``POOL_DEPTH`` cycles, 8,192 for a depth of 8, plus
+the pipeline. BIST is a march C- of 10 operations a word: 2,560 cycles for
+the slices' SRAMs and 20,480 for the banks, all in parallel, followed by the
+fill, about 29,000 cycles or 26 us in all.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 909 ps, ``reg_clk`` 10 ns
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` 909 ps on every group, launch-on-capture
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` 909 ps to the ring, each group at 4,545 ps
+
+The root of ``clk`` feeds five clock gates at the centre of the band,
+``u_cg_top`` for the top's registers and ``u_cg_slice0`` to ``u_cg_slice3``
+for the slices. In ``func`` and ``capture`` all five are open. In ``shift``
+the ring opens one gate per core cycle in the order top, slice 0 to slice 3,
+so each group shifts at 220 MHz and only one group switches at a time. The
+ring is held at the top's phase while ``scan_en`` is low. The shift SDC puts
+the generated clocks ``shift_top`` and ``shift_slice0`` to ``shift_slice3``
+on the gate outputs. In test modes the ``reg_clk`` domain takes the top
+group's clock through a test clock mux.
+
+The two functional clocks are asynchronous. Every register port input is
+registered on ``reg_clk`` before it crosses, requests and completions cross
+as toggles through two-stage synchronizers, and address, data and read data
+cross as held values qualified by those toggles.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Every spine hop is one cycle between a top register and a slice register,
+split as half the period on each side of the slice boundary. The slice
+budgets 50% of the period on its ports, which leaves the top's side of the
+hop the other half for its register's clock-to-output, the spine wire and
+its repeaters. Port budgets at the top are the specification's (select 360
+ps in and 400 out, feedback 410 in and 400 out, register port 4 ns, scan 40%
+of the shift period), with setup uncertainty of 30 ps, hold uncertainty of
+8 ps and 5% derates, 10% on the SRAMs, whose Liberty is a typical-only view.
+Figures that rest on the SRAMs' timing are therefore estimates.
+
+Test
+----
+
+Every flop except the five ring flops and the synchronizer stages is a scan
+flop with a synchronous reset, since ASAP7 scan flops have no asynchronous
+reset. Chains never leave their group (the top or one slice), and slice
+chains are stitched inside the slice. In test mode the reset synchronizers
+are bypassed, and the SRAM wrappers hold chip enable low. Capture is
+launch-on-capture at the core clock with a slow scan enable. The shift
+simulation passes a 0011 pattern of chain length plus four through every
+chain, as in "CPU Design Project: Test Generation", section 2.2, so every
+scan flop sees both values and both transitions.
+
+The BIST of every SRAM runs in functional mode from the register port and
+reports one pass bit per SRAM.
+
+Floorplan
+---------
+
+The top is a 4:1 strip between the transmit scheduler to the north and the
+receive pipeline to the south. The four slices stand in a row along the
+north edge, 12 um apart. Below them runs the spine channel, 12 um, which
+carries every slice's event, fresh-value, response, notice and credit wires.
+Below the spine lies the band: a blacklist bank high (20.33 um, the
+2048x39 lying east-west) plus 12 um of rows. Both banks lie at the band's
+two ends against the spine, with their pins facing it. The dispatcher, the
+generator and the clock gates sit between them at the centre, and the
+register port logic at the west end.
+
+.. code-block:: text
+
+    north: select port, down the channel between slice 1 and slice 2
+    +--------+  +--------+  +--------+  +--------+
+    | slice0 |  | slice1 |  | slice2 |  | slice3 |
+    +--------+  +--------+  +--------+  +--------+
+    ======================= spine (12 um) =======================
+    west: reg port  [ bank 0 ]  dispatch/generator  [ bank 1 ]
+    and scan        south: feedback port, clk and rst_n at the centre
+
+A slice holds its SRAMs in two columns of two, flush with its west and east
+edges. The west column is mirrored so that every SRAM's pins face the
+datapath in the middle. All signal pins are on the south edge on M5, facing
+the spine. Signals reach M6 in a slice and M7 at the top.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has M1 and M2 rails and M5 and M6 straps, and its power pins are the
+M6 straps. The top adds M7 straps over the whole die, then M8 and M9.
+Package bumps at 50 um pitch sit in columns that alternate VDD and VSS and
+feed M9 under each column. The limit of 3% static drop at 1.25 times peak
+is 2.4% at peak, split as 1.9% at the top and 0.5% in a slice, since the
+two drops add. Peak is the sustained workload in ``func`` with retirements,
+and random data in ``shift``. For the drop, a 256x64 SRAM counts 3 mW and a
+2048x39 bank 5 mW at one access a cycle.

@@ -1,0 +1,40 @@
+# Malchow-EVM slice partition: implementation settings
+include = "signoff/evm_slice.limits.toml"
+design = "designs/evm_slice.json"
+patience = 4
+
+[files]
+synth = "build/evm_slice/1_synth.v"
+odb = "build/evm_slice/6_final.odb"
+gds = "build/evm_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/evm_slice.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/evm_slice.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evm_slice.shift.sdc"]
+
+# the slice has half of each spine hop on either side of its boundary
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by placement after global placement"

@@ -1,0 +1,47 @@
+# Malchow-EVM top level: implementation settings
+include = "signoff/evm_top.limits.toml"
+design = "designs/evm_top.json"
+patience = 6
+
+[files]
+synth = "build/evm_top/1_synth.v"
+odb = "build/evm_top/6_final.odb"
+gds = "build/evm_top/6_final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "evm_slice"
+lef = "build/evm_slice/views/evm_slice.lef"
+gds = "build/evm_slice/6_final.gds"
+lib = { slow = "build/evm_slice/views/evm_slice_SS.lib", typical = "build/evm_slice/views/evm_slice_TT.lib", fast = "build/evm_slice/views/evm_slice_FF.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/evm_top.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/evm_top.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evm_top.shift.sdc"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by placement after global placement"
+
+# the sustained workload with retirements is the peak in func
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -9,8 +9,8 @@ package evm_pkg;
   localparam int INSERT_DEPTH = 16;
 
   // scan chains, fixed after the first synthesis
-  localparam int SLICE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SLICE_SCAN_CHAINS = 3;
+  localparam int TOP_SCAN_CHAINS = 11;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // event kinds on the spine

@@ -1,0 +1,139 @@
+# Malchow-EVM implementation flow
+#
+# Each stage writes build/LEVEL/<n>_<stage>.* and is rerun only when the content of one
+# of its inputs changes: every stage depends on a stamp that holds the checksums of its
+# inputs and is rewritten only when they differ.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD := build
+OPENROAD := openroad -exit -no_init -threads 4
+YOSYS := yosys
+
+SLICE := $(BUILD)/evm_slice
+TOP := $(BUILD)/evm_top
+
+LIB_TCL := flow/lib/kit.tcl flow/lib/flow.tcl
+PACKAGE := rtl/evm_pkg.sv
+SLICE_VIEWS := $(SLICE)/evm_slice.lef $(foreach corner,ss ff tt,$(SLICE)/evm_slice_$(corner).lib)
+
+.PHONY: all slice top synth floorplan global_place place cts abstract ci check_floorplan clean FORCE
+
+all: slice top
+
+slice: $(SLICE)/3_place.odb abstract
+top: $(TOP)/3_place.odb
+synth: $(SLICE)/1_synth.v $(TOP)/1_synth.v
+floorplan: $(SLICE)/2_floorplan.odb $(TOP)/2_floorplan.odb
+global_place: $(SLICE)/3_1_global.odb $(TOP)/3_1_global.odb
+place: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+cts: $(SLICE)/4_cts.odb $(TOP)/4_cts.odb
+
+# stamps
+# $(call stamp) writes the checksums of the prerequisites and keeps the old file when
+# nothing changed, so its time moves only with the inputs' content.
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,LEVEL,STAGE,command) keeps the log and the run time of a stage
+define run
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	BLOCK=$(1) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt
+endef
+
+rtl_sources = $(shell cat flow/$(1)/sources.f)
+
+# synthesis
+$(BUILD)/%/stamps/1_synth: flow/lib/synth.tcl flow/lib/kit.tcl flow/%/setup.tcl flow/%/sources.f \
+    $$(call rtl_sources,$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/1_synth
+	$(call run,$*,1_synth,$(YOSYS) -c flow/lib/synth.tcl)
+
+# floorplan
+$(SLICE)/stamps/2_floorplan: flow/evm_slice/floorplan.tcl flow/evm_slice/setup.tcl \
+    $(LIB_TCL) flow/lib/scan.tcl flow/lib/pins.tcl $(SLICE)/1_synth.v FORCE
+	$(stamp)
+
+$(TOP)/stamps/2_floorplan: flow/evm_top/floorplan.tcl flow/evm_top/setup.tcl flow/evm_top/bumps.toml \
+    $(LIB_TCL) flow/lib/scan.tcl flow/lib/pins.tcl $(TOP)/1_synth.v $(SLICE_VIEWS) FORCE
+	$(stamp)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/2_floorplan
+	$(call run,$*,2_floorplan,$(OPENROAD) flow/$*/floorplan.tcl)
+
+# global placement and scan stitching
+$(BUILD)/%/stamps/3_1_global: flow/lib/global_place.tcl flow/lib/scan.tcl flow/%/setup.tcl \
+    $(LIB_TCL) constraints/%.flow.sdc $(PACKAGE) $(BUILD)/%/2_floorplan.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/3_1_global.odb: $(BUILD)/%/stamps/3_1_global
+	$(call run,$*,3_1_global,$(OPENROAD) flow/lib/global_place.tcl)
+
+# The top is placed and timed with the slice's views.
+$(TOP)/stamps/3_1_global $(TOP)/stamps/3_place $(TOP)/stamps/4_cts: $(SLICE_VIEWS)
+
+# repair, detailed placement and the placed timing report
+$(BUILD)/%/stamps/3_place: flow/lib/place.tcl flow/%/setup.tcl $(LIB_TCL) \
+    constraints/%.flow.sdc $(BUILD)/%/3_1_global.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/3_place
+	$(call run,$*,3_place,$(OPENROAD) flow/lib/place.tcl)
+
+# clock tree, a first version that is not part of the placed hand-over
+$(BUILD)/%/stamps/4_cts: flow/%/clock.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \
+    $(BUILD)/%/3_place.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/4_cts
+	$(call run,$*,4_cts,$(OPENROAD) flow/$*/clock.tcl)
+
+# slice views for the top: abstract LEF and one Liberty model per corner
+abstract: $(SLICE_VIEWS)
+
+$(SLICE)/stamps/abstract: flow/lib/abstract.tcl flow/evm_slice/setup.tcl $(LIB_TCL) \
+    constraints/evm_slice.model.sdc $(SLICE)/3_place.odb FORCE
+	$(stamp)
+
+$(SLICE)/evm_slice.lef: $(SLICE)/stamps/abstract
+	$(call run,evm_slice,abstract_lef,VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
+
+$(SLICE)/evm_slice_%.lib: $(SLICE)/stamps/abstract
+	$(call run,evm_slice,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+# CI: the slice through global placement, then its gate
+ci: $(SLICE)/3_1_global.odb
+	$(call run,evm_slice,ci_check,$(OPENROAD) flow/lib/ci_check.tcl)
+	@cat $(SLICE)/reports/ci_check.rpt
+
+# floorplan and scan targets, on each level's floorplan and placed databases
+# The slice goes first: the top holds its chains to the slice's traced lengths.
+check_floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	@status=0; \
+	for level in evm_slice evm_top; do \
+	  for stage in 2_floorplan 3_place; do \
+	    BLOCK=$$level DB=$(BUILD)/$$level/$$stage.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(BUILD)/$$level/logs/check_$$stage.log 2>&1 || status=1; \
+	    cat $(BUILD)/$$level/reports/check_floorplan_$$stage.rpt; \
+	  done; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+FORCE:
+
+.PRECIOUS: $(BUILD)/%/stamps/1_synth $(BUILD)/%/stamps/2_floorplan $(BUILD)/%/stamps/3_1_global \
+  $(BUILD)/%/stamps/3_place $(BUILD)/%/stamps/4_cts $(BUILD)/%.odb $(BUILD)/%.v

@@ -1,0 +1,4 @@
+# evm_slice, for its timing views at the top
+# No driving cell is set: write_timing_model would add the clock port's driver to every arc.
+
+create_clock -name clk -period 909 [get_ports clk]

@@ -1,0 +1,61 @@
+# evm_slice settings
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_root lib kit.tcl]
+
+set design evm_slice
+set build_dir build/evm_slice
+set report_dir $build_dir/reports
+
+# sources and constants
+set rtl_list flow/evm_slice/sources.f
+set blackboxes {}
+set synth_macro_liberty [list [kit_macro_liberty fakeram_256x64]]
+set package_file rtl/evm_pkg.sv
+
+# libraries and corners
+set synth_vts {R L}
+set cell_vts {R L SL}
+set corners {ss ff}
+set macro_names {fakeram_256x64}
+set macro_lefs [list [kit_macro_lef fakeram_256x64]]
+set macro_liberty [dict create \
+  ss [list [kit_macro_liberty fakeram_256x64]] \
+  ff [list [kit_macro_liberty fakeram_256x64]] \
+  tt [list [kit_macro_liberty fakeram_256x64]]]
+
+# clock
+set clock_port clk
+set clock_period 909
+
+# constraints
+set flow_sdc constraints/evm_slice.flow.sdc
+set model_sdc constraints/evm_slice.model.sdc
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+
+# floorplan
+set target_utilization 0.53
+set die_height 87.48
+set row_margin 0.27
+set macro_keepout 2.16
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set place_repair_setup 1
+
+# scan
+set scan_chains_name SLICE_SCAN_CHAINS
+set scan_exclude {}
+set scan_band 5.4

@@ -1,0 +1,75 @@
+# evm_top settings
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_root lib kit.tcl]
+
+set design evm_top
+set build_dir build/evm_top
+set report_dir $build_dir/reports
+
+# sources and constants
+# The slices are black boxes here, with the ports of their RTL.
+set rtl_list flow/evm_top/sources.f
+set blackboxes {evm_slice}
+# The slice's SRAM wrapper is parsed, though not elaborated, so its macro must be known.
+set synth_macro_liberty [list [kit_macro_liberty fakeram7_2048x39] [kit_macro_liberty fakeram_256x64]]
+set package_file rtl/evm_pkg.sv
+
+# libraries and corners
+set slice_dir build/evm_slice
+set synth_vts {R L}
+set cell_vts {R L SL}
+set corners {ss ff}
+set macro_names {fakeram7_2048x39 evm_slice}
+set macro_lefs [list [kit_macro_lef fakeram7_2048x39] $slice_dir/evm_slice.lef]
+set macro_liberty [dict create]
+foreach corner {ss ff tt} {
+  dict set macro_liberty $corner [list [kit_macro_liberty fakeram7_2048x39] $slice_dir/evm_slice_$corner.lib]
+}
+
+# clock
+set clock_port clk
+set clock_period 909
+
+# constraints
+set flow_sdc constraints/evm_top.flow.sdc
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# floorplan
+# Channels are multiples of 0.432 um, the common pitch of the sites and the M5 tracks, so
+# that every slice lands on the same grid.
+set channel 11.664
+set edge_margin 6.048
+set bank_margin 6.048
+set band_rows 11.61
+set row_margin 0.27
+set macro_keepout 1.08
+set bump_file flow/evm_top/bumps.toml
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+# M8 pairs every 10 um carry both nets' M9 straps over the whole height of the bump array.
+set strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set strap_m9_width 1.6
+
+# taps
+set tap_distance 25
+
+# placement
+# Packing the top logic tighter shortened the compare and reorder paths (WNS -160 ps against -188 at 0.55).
+set place_density 0.75
+set place_repair_setup 1
+
+# scan
+set scan_chains_name TOP_SCAN_CHAINS
+# The phase ring is no scan logic: it is what clocks the chains.
+set scan_exclude {u_test_ctrl.*}
+set scan_band 5.4

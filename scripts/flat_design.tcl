@@ -1,0 +1,105 @@
+# Flat design of one level at one mode and corner, for flat_timing.tcl and clock_skew.tcl
+#
+# MODE and CORNER (SS or FF) are set by the caller, BLOCK defaults to evm_top. TOP_VIEWS and
+# SLICE_VIEWS are folders holding layout/final.v and parasitics/CORNER.spef of each level,
+# by default the sign-off runs' own under build/signoff.
+
+proc stop {message} {
+  puts "ERROR $message"
+  exit 2
+}
+
+# The flow's settings name the kit's views. They are read first, since they use some of
+# the same variable names (corner).
+set level [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "evm_top"}]
+source [file join flow $level setup.tcl]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set report_base [file join [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}] \
+  [file rootname [file tail [info script]]] $level]
+file mkdir $report_base
+
+set views [dict create \
+  evm_slice [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/signoff/evm_slice"}] \
+  evm_top [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/signoff/evm_top"}]]
+set levels [expr {$level eq "evm_top" ? {evm_slice evm_top} : {evm_slice}}]
+foreach name $levels {
+  foreach file [list layout/final.v parasitics/$corner.spef] {
+    if {![file exists [file join [dict get $views $name] $file]]} {
+      stop "missing [file join [dict get $views $name] $file]"
+    }
+  }
+}
+set sdc [file join $sdc_dir $level.$mode.sdc]
+if {![file exists $sdc]} {
+  stop "missing $sdc"
+}
+
+# libraries of the corner, one corner per session
+# The fast RVT view is a later release with arcs that the slow one lacks (1111), and some
+# kit cells have timing groups on output pins (1212).
+suppress_msg 1111 1212
+set liberty [kit_cell_liberty [string tolower $corner] $cell_vts]
+lappend liberty [kit_macro_liberty fakeram_256x64] [kit_macro_liberty fakeram7_2048x39]
+foreach file $liberty {
+  read_liberty $file
+}
+
+# netlists, the slice's linked under every copy
+foreach name $levels {
+  read_verilog [file join [dict get $views $name] layout final.v]
+}
+link_design $level
+
+# parasitics, each slice copy from the slice's own extraction
+set slice_spef [file join [dict get $views evm_slice] parasitics $corner.spef]
+if {$level eq "evm_top"} {
+  read_spef [file join [dict get $views evm_top] parasitics $corner.spef]
+  set copies [get_cells -quiet -filter "ref_name == evm_slice" *]
+  if {[llength $copies] != 4} {
+    stop "expected four evm_slice copies, found [llength $copies]"
+  }
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $slice_spef
+  }
+} else {
+  read_spef $slice_spef
+}
+
+# An ICG whose enable is held at 1 passes no rising edge in OpenSTA, so its registers would
+# go unclocked. We try the mode's case analysis first and, in this session only, cut loose
+# the enable of every gate that it holds open, before the SDC is read.
+set handle [open $sdc]
+set cases [regexp -all -inline -line {^\s*set_case_analysis\s.*$} [read $handle]]
+close $handle
+foreach line $cases {
+  eval $line
+}
+set held_open {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  set enable [get_pins [get_full_name $gate]/ENA]
+  if {[sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend held_open $enable
+  }
+}
+foreach line $cases {
+  eval [regsub {set_case_analysis\s+\S+} $line unset_case_analysis]
+}
+foreach enable $held_open {
+  disconnect_pin [get_full_name [get_nets -of_objects $enable]] $enable
+}
+
+# constraints of the mode, clocks propagated as after the tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# drivers without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  stop "unread parasitic annotation report: $annotation"
+}

@@ -1,0 +1,66 @@
+# Bad inputs that the project's own checks must reject, run from the project's root:
+#   make -f tests/cases/Makefile SLICE_DB=build/evm_slice/4_cts.odb
+# Each case passes when its check reports a miss (exit 1 and a FAIL line).
+
+SHELL := bash
+SLICE_DB ?= build/evm_slice/6_final.odb
+SLICE_NETLIST ?= build/evm_slice/1_synth.v
+CHECK_DIR ?= build/checks
+export CHECK_DIR
+CASES := $(CHECK_DIR)/cases
+OPENROAD := openroad -exit -no_init -threads 4
+
+.PHONY: all scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour
+
+all: scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour
+
+# $(call rejects,command)
+define rejects
+	@code=0; $(1) > $(CASES)/$@.log 2>&1 || code=$$?; cat $(CASES)/$@.log; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL ' $(CASES)/$@.log; then \
+	  echo "$@: rejected"; \
+	else \
+	  echo "$@: NOT rejected (exit $$code)"; exit 1; \
+	fi
+endef
+
+# $(call edit,script,output) applies a case script to the slice database
+define edit
+	@mkdir -p $(CASES)
+	DB=$(SLICE_DB) OUT=$(2) $(OPENROAD) tests/cases/$(1) > $(CASES)/$@_edit.log 2>&1 \
+	  || { tail -5 $(CASES)/$@_edit.log; exit 1; }
+endef
+
+# scan
+scan_si_moved:
+	$(call edit,scan_si_moved.tcl,$(CASES)/scan_si_moved.odb)
+	$(call rejects,scripts/scan_shift_sim evm_slice $(CASES)/scan_si_moved.odb)
+
+scan_enable_open:
+	$(call edit,scan_enable_open.tcl,$(CASES)/scan_enable_open.odb)
+	$(call rejects,scripts/scan_shift_sim evm_slice $(CASES)/scan_enable_open.odb)
+
+# four-state
+lost_reset:
+	@mkdir -p $(CASES)
+	tests/cases/lost_reset.py $(SLICE_NETLIST) $(CASES)/lost_reset.v
+	$(call rejects,scripts/four_state_sim evm_slice $(CASES)/lost_reset.v)
+
+# cell mix
+cell_overuse:
+	$(call edit,cell_overuse.tcl,$(CASES)/cell_overuse.odb)
+	$(call rejects,BLOCK=evm_slice DB=$(CASES)/cell_overuse.odb $(OPENROAD) scripts/cell_mix.tcl)
+
+# flat timing and skew, on placement estimates
+tight_clock:
+	@mkdir -p $(CASES)
+	BLOCK=evm_slice DB=$(SLICE_DB) OUT=$(CASES)/views/evm_slice $(OPENROAD) tests/cases/placed_views.tcl \
+	  > $(CASES)/$@_views.log 2>&1 || { tail -5 $(CASES)/$@_views.log; exit 1; }
+	$(call rejects,BLOCK=evm_slice SLICE_VIEWS=$(CASES)/views/evm_slice SDC_DIR=tests/cases/tight_clock \
+	  MODES=func CORNERS=SS scripts/flat_timing)
+
+skew_detour:
+	$(call edit,skew_detour.tcl,$(CASES)/skew_detour.odb)
+	BLOCK=evm_slice DB=$(CASES)/skew_detour.odb OUT=$(CASES)/views/skew_detour $(OPENROAD) \
+	  tests/cases/placed_views.tcl > $(CASES)/$@_views.log 2>&1 || { tail -5 $(CASES)/$@_views.log; exit 1; }
+	$(call rejects,BLOCK=evm_slice SLICE_VIEWS=$(CASES)/views/skew_detour MODES=func CORNERS=SS scripts/clock_skew)

@@ -20,7 +20,7 @@ LIB_TCL := flow/lib/kit.tcl flow/lib/flow.tcl
 PACKAGE := rtl/evm_pkg.sv
 SLICE_VIEWS := $(SLICE)/evm_slice.lef $(foreach corner,ss ff tt,$(SLICE)/evm_slice_$(corner).lib)
 
-.PHONY: all slice top synth floorplan global_place place cts abstract ci check_floorplan clean FORCE
+.PHONY: all slice top synth floorplan global_place place cts abstract ci check_floorplan test clean FORCE
 
 all: slice top
 
@@ -137,3 +137,15 @@ FORCE:
 
 .PRECIOUS: $(BUILD)/%/stamps/1_synth $(BUILD)/%/stamps/2_floorplan $(BUILD)/%/stamps/3_1_global \
   $(BUILD)/%/stamps/3_place $(BUILD)/%/stamps/4_cts $(BUILD)/%.odb $(BUILD)/%.v
+
+# the README's test command: bench with mutants, the slice through global placement,
+# the early sign-off of both levels, and the floorplan and scan targets
+SIGNOFF := signoff run
+
+test:
+	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice
+	$(MAKE) ci
+	$(SIGNOFF) signoff/evm_slice.toml --early $(SLICE)/3_1_global.odb
+	$(MAKE) check_floorplan
+	$(SIGNOFF) signoff/evm_top.toml --early $(TOP)/3_1_global.odb

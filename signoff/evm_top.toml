@@ -16,9 +16,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "evm_slice"
-lef = "build/evm_slice/views/evm_slice.lef"
+lef = "build/evm_slice/evm_slice.lef"
 gds = "build/evm_slice/6_final.gds"
-lib = { slow = "build/evm_slice/views/evm_slice_SS.lib", typical = "build/evm_slice/views/evm_slice_TT.lib", fast = "build/evm_slice/views/evm_slice_FF.lib" }
+lib = { slow = "build/evm_slice/evm_slice_ss.lib", typical = "build/evm_slice/evm_slice_tt.lib", fast = "build/evm_slice/evm_slice_ff.lib" }
 
 # modes
 [[mode]]

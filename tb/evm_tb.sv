@@ -1127,6 +1127,34 @@ module evm_tb;
   // retirement at full rate
   // ---------------------------------------------------------------------------
 
+  // Sixteen ECN, loss and timeout events to one slice at one per cycle, of which every third
+  // retires. The slice takes one event in two cycles, so its fresh values pile up in front of it.
+  // With now held at 0 a select returns slot 0, which shows whether each record got its own value.
+  task automatic slice_burst(int slice, int phase, bit with_selects);
+    int dests[$];
+    longint t;
+    while (dests.size() < 16) begin
+      int d = rnd.below(256) * 4 + slice;
+      bit fresh = !model.refill_pending(d, 0);
+      foreach (dests[i]) if (dests[i] == d) fresh = 1'b0;
+      if (fresh) dests.push_back(d);
+    end
+    foreach (dests[i]) begin
+      fb_valid = 1'b1;
+      fb_dest = 10'(dests[i]);
+      fb_slot = 3'd0;
+      fb_kind = 2'(i % 3 == phase ? KIND_TIMEOUT : (i % 2 == 0 ? KIND_LOSS : KIND_ECN));
+      sel_valid = with_selects;
+      sel_dest = 10'(rnd.below(256) * 4 + slice);
+      do tick(); while (!last_fb_fire);
+    end
+    fb_valid = 1'b0;
+    sel_valid = 1'b0;
+    wait_cycles(24);
+    foreach (dests[i]) send_select(dests[i], t);
+    wait_cycles(24);
+  endtask
+
   task automatic test_retire();
     longint t;
     longint fb_times[$];
@@ -1178,6 +1206,15 @@ module evm_tb;
       drain();
     end
     check_counters_exact("after the one-bank stretches");
+
+    // bursts of feedback to one slice
+    step = "bursts to one slice";
+    set_thresholds(0, 0, 1);
+    for (int slice = 0; slice < 4; slice++)
+      for (int phase = 0; phase < 3; phase++) slice_burst(slice, phase, phase == 1);
+    drain();
+    check_counters_exact("after the bursts to one slice");
+    set_thresholds(1, 1, 1);
 
     // every kind but ack at one per cycle, everywhere
     step = "full-rate retirement";
@@ -1312,6 +1349,104 @@ module evm_tb;
         if (model.retire_count == retired) fail("stimulus error: feedback after the refill did not retire");
       end
     end
+  endtask
+
+  // Several refills at once, and pairs still waiting in the insert queue. Every count of the
+  // first kernel window draws the value of one fill record again, so a feedback of that count
+  // to the record's destination hits once the record has been retired.
+
+  typedef struct {
+    int dest;
+    int slot;
+    int kind;
+    bit hit;
+  } planned_t;
+
+  localparam int GROUP_SIZE = 20;
+
+  // fill record (1024 x slot + dest) whose value event count n draws again, or -1
+  function automatic int fill_of_count(longint n);
+    foreach (kernel[i])
+      if ((n ^ longint'(kernel[i])) < FILL_COUNT) return int'(n ^ longint'(kernel[i]));
+    return -1;
+  endfunction
+
+  function automatic bit plannable(int f);
+    int r;
+    if (f < 0 || avoided(f % DESTS)) return 1'b0;
+    r = (f % DESTS) * POOL_DEPTH + f / DESTS;
+    return model.valid[r] && model.value[r] == fill_value(f % DESTS, f / DESTS);
+  endfunction
+
+  // the pair is the last one inserted at its index
+  function automatic bit listed(int dest, logic [15:0] value);
+    int index = blacklist_index(10'(dest), value);
+    int n = model.blacklist[index].size();
+    return n != 0 && model.blacklist[index][n - 1].dest == 10'(dest) && model.blacklist[index][n - 1].value == value;
+  endfunction
+
+  function automatic planned_t planned(int dest, int slot, int kind, bit hit);
+    planned_t p;
+    p.dest = dest;
+    p.slot = slot;
+    p.kind = kind;
+    p.hit = hit;
+    return p;
+  endfunction
+
+  // Back to back, or paced at even C, each checked against its planned outcome. Paced events
+  // each have a processing cycle of their own, so their slots are written invalid in the order
+  // of acceptance and their refills draw candidates in that order.
+  task automatic send_planned(planned_t plan[$], bit paced, output longint t_first);
+    longint t;
+    foreach (plan[i]) begin
+      logic [31:0] hits = model.hit_count;
+      if (paced) begin
+        while (c_of(cyc) % 2 != 0 || !fb_ready) tick();
+        send_feedback(plan[i].dest, plan[i].slot, plan[i].kind, t);
+      end else feedback_held(plan[i].dest, plan[i].slot, plan[i].kind, t);
+      if (i == 0) t_first = t;
+      if ((model.hit_count != hits) != plan[i].hit)
+        fail($sformatf("stimulus error: feedback to dest %0d at count %0d hit %0d, planned %0d",
+                       plan[i].dest, model.event_count - 1, model.hit_count != hits, plan[i].hit));
+    end
+  endtask
+
+  // non-retiring feedback at full load, all of it looked up in one bank
+  task automatic bank_filler_to(int bank, longint count);
+    longint t;
+    while (longint'(model.event_count) < count && !failed) begin
+      int d;
+      do d = rnd.below(256) * 4 + 2 * int'(cyc % 2) + bank; while (avoided(d));
+      feedback_held(d, rnd.below(POOL_DEPTH), rnd.chance(50) ? KIND_LOSS : KIND_TIMEOUT, t);
+    end
+  endtask
+
+  // Every other slot of the destinations is acknowledged 64 cycles or more before the offers.
+  // At STAMP_SHIFT 3 those slots are the oldest at first, and their ages wrap at least 64 cycles
+  // before those of the refilled slots, which are then the oldest. Selects in both spans see
+  // the stamp, slot and value of every refill.
+  task automatic ack_others(int dests[$], int slots[$]);
+    longint t;
+    foreach (dests[i])
+      for (int s = 0; s < POOL_DEPTH; s++)
+        if (s != slots[i]) feedback_held(dests[i], s, KIND_ACK, t);
+    wait_cycles(64);
+  endtask
+
+  task automatic observe_refills(int dests[$], int slots[$], int first_refill, longint t_offer);
+    longint t;
+    longint last = 0;
+    if (model.refills.size() - first_refill != dests.size())
+      fail("stimulus error: the planned refills did not all start");
+    for (int id = first_refill; id < model.refills.size(); id++)
+      if (model.refills[id].deadline > last) last = model.refills[id].deadline;
+    if (last > t_offer + 440)
+      fail($sformatf("stimulus error: refill deadlines up to cycle %0d do not fit the observation from cycle %0d",
+                     last, t_offer));
+    while (cyc < t_offer + 500 && !failed)
+      foreach (dests[i]) send_select(dests[i], t);
+    wait_response(t);
   endtask
 
   task automatic test_blacklist();
@@ -1495,6 +1630,160 @@ module evm_tb;
     end
     observe(d_window, 6, 1'b1, t);
     select_run = 1'b0;
+    drain();
+    check_counters_exact("after the window case");
+
+    // plan: pairs left waiting for insertion in each bank, bursts of hits to each slice, and
+    // twenty hits over all slices, once with dest[9] set and once clear
+    step = "plan of queued pairs and refills";
+    write_config(ADDR_STAMP_SHIFT, 3);
+    begin
+      longint cursor = longint'(model.event_count) + 160;
+      longint limit = longint'(model.event_count) + 3000;
+      longint queued_count[2];
+      longint burst_base[4];
+      longint group_base[2];
+      planned_t retire_first[$];
+
+      // one pair per bank, with word bit 7 set
+      for (int bank = 0; bank < 2; bank++) begin
+        int f = fill_of_count(cursor);
+        while (cursor < limit && !(plannable(f) && f % 2 == bank &&
+                                   blacklist_index(10'(f % DESTS), fill_value(f % DESTS, f / DESTS)) & (1 << 7))) begin
+          cursor++;
+          f = fill_of_count(cursor);
+        end
+        if (cursor >= limit) fail("stimulus error: no record for a queued pair");
+        queued_count[bank] = cursor;
+        avoid_dests.push_back(f % DESTS);
+        cursor += 60;
+      end
+
+      // counts base + 4 j fall on one slice
+      for (int slice = 0; slice < 4; slice++) begin
+        bit ok = 1'b0;
+        while (!ok && cursor < limit) begin
+          ok = cursor % 4 == (slice ^ 1);
+          for (int j = 0; j < 4 && ok; j++) ok = plannable(fill_of_count(cursor + 4 * j)) &&
+                                                 fill_of_count(cursor + 4 * j) % 4 == slice;
+          if (!ok) cursor++;
+        end
+        if (!ok) fail("stimulus error: no records for a burst of hits");
+        burst_base[slice] = cursor;
+        for (int j = 0; j < 4; j++) begin
+          int f = fill_of_count(cursor + 4 * j);
+          avoid_dests.push_back(f % DESTS);
+          retire_first.push_back(planned(f % DESTS, f / DESTS, KIND_ECN, 1'b0));
+        end
+        cursor += 20;
+      end
+
+      cursor += GROUP_SIZE + 10;
+      for (int group = 0; group < 2; group++) begin
+        bit ok = 1'b0;
+        while (!ok && cursor < limit) begin
+          ok = 1'b1;
+          for (int j = 0; j < GROUP_SIZE && ok; j++) ok = plannable(fill_of_count(cursor + j)) &&
+                                                 (fill_of_count(cursor + j) % DESTS >= 512) == (group == 0);
+          if (!ok) cursor++;
+        end
+        if (!ok) fail("stimulus error: no records for a group of hits");
+        group_base[group] = cursor;
+        for (int j = 0; j < GROUP_SIZE; j++) avoid_dests.push_back(fill_of_count(cursor + j) % DESTS);
+        cursor += 2 * GROUP_SIZE + 20;
+      end
+      $display("plan: queued pairs at counts %0d and %0d, bursts at %0d %0d %0d %0d, groups at %0d and %0d",
+               queued_count[0], queued_count[1], burst_base[0], burst_base[1], burst_base[2], burst_base[3],
+               group_base[0], group_base[1]);
+
+      // the pairs of the bursts and groups go into the blacklist well ahead
+      begin
+        longint t;
+        send_planned(retire_first, 1'b0, t);
+      end
+
+      // Every count between a pair's retirement and its offer 50 cycles later is looked up in the
+      // pair's bank, which keeps the insert queue from writing that bank. The offer must still hit.
+      step = "pairs waiting in the insert queue";
+      for (int bank = 0; bank < 2; bank++) begin
+        int f = fill_of_count(queued_count[bank]);
+        int d = f % DESTS;
+        int first = model.refills.size();
+        longint t_retire;
+        longint t;
+        planned_t plan[$];
+        filler_to(queued_count[bank] - 50);
+        ack_others('{d}, '{1});
+        plan.push_back(planned(d, f / DESTS, KIND_ECN, 1'b0));
+        send_planned(plan, 1'b0, t_retire);
+        bank_filler_to(bank, queued_count[bank]);
+        plan.delete();
+        plan.push_back(planned(d, 1, KIND_ECN, 1'b1));
+        send_planned(plan, 1'b0, t);
+        figure($sformatf("queued_pair%0d_cycles", bank), t - t_retire);
+        if (t - t_retire < BLACKLIST_WINDOW) fail("stimulus error: the queued pair was offered too early");
+        observe_refills('{d}, '{1}, first, t);
+      end
+
+      // four hits among sixteen feedbacks to one slice, one per cycle
+      step = "bursts of hits to one slice";
+      for (int slice = 0; slice < 4; slice++) begin
+        int dests[$];
+        int slots[$];
+        int first = model.refills.size();
+        longint t;
+        planned_t plan[$];
+        filler_to(burst_base[slice]);
+        for (int k = 0; k < 16; k++)
+          if (k % 4 == 0) begin
+            int d = fill_of_count(burst_base[slice] + k) % DESTS;
+            plan.push_back(planned(d, 3, KIND_ECN, 1'b1));
+            dests.push_back(d);
+            slots.push_back(3);
+          end else plan.push_back(planned(slice_dest(slice), rnd.below(POOL_DEPTH), KIND_LOSS, 1'b0));
+        ack_others(dests, slots);
+        send_planned(plan, 1'b0, t);
+        observe_refills(dests, slots, first, t);
+      end
+
+      // Twenty hits two cycles apart, five in each slice, keep the refill queue deep. A pair
+      // that a later retirement has pushed out of its index is offered all the same, as a miss.
+      step = "twenty refills at once";
+      for (int group = 0; group < 2; group++) begin
+        int dests[$];
+        int slots[$];
+        int all[$];
+        int first;
+        int slot = group == 0 ? 5 : 2;
+        longint t;
+        planned_t plan[$];
+        filler_to(group_base[group] - GROUP_SIZE - 10);
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+          int f = fill_of_count(group_base[group] + j);
+          plan.push_back(planned(f % DESTS, f / DESTS, KIND_ECN, 1'b0));
+          all.push_back(f % DESTS);
+          slots.push_back(slot);
+        end
+        send_planned(plan, 1'b0, t);
+        ack_others(all, slots);
+        filler_to(group_base[group]);
+        plan.delete();
+        slots.delete();
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+          int f = fill_of_count(group_base[group] + j);
+          bit hit = listed(f % DESTS, fill_value(f % DESTS, f / DESTS));
+          plan.push_back(planned(f % DESTS, slot, KIND_ECN, hit));
+          if (hit) begin
+            dests.push_back(f % DESTS);
+            slots.push_back(slot);
+          end
+        end
+        if (dests.size() < GROUP_SIZE - 2) fail("stimulus error: too many pairs of the group were pushed out");
+        first = model.refills.size();
+        send_planned(plan, 1'b1, t);
+        observe_refills(dests, slots, first, t);
+      end
+    end
     drain();
     check_counters_exact("at the end");
     finish_run();
@@ -2078,6 +2367,28 @@ module evm_tb;
     return j == 199 ? 1023 : j * 5;
   endfunction
 
+  // A four-phase access timed by clk alone, since in test mode the port takes clk
+  task automatic test_mode_access(bit write, int addr, logic [31:0] data, output logic [31:0] rdata);
+    int n = 0;
+    reg_write = write;
+    reg_addr = 8'(addr);
+    reg_wdata = data;
+    reg_req = 1'b1;
+    do begin
+      tick();
+      n++;
+    end while (!reg_ack && n < 400);
+    if (!reg_ack) fail($sformatf("no reg_ack in test mode 400 clk cycles after the request to register %02h", addr));
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    n = 0;
+    do begin
+      tick();
+      n++;
+    end while (reg_ack && n < 400);
+    if (reg_ack) fail("reg_ack did not fall in test mode after reg_req fell");
+  endtask
+
   task automatic test_shift();
     logic [31:0] data;
     wait_cycles(10);
@@ -2093,6 +2404,20 @@ module evm_tb;
     figure("shift_end_ns", ns_now());
     scan_in = '0;
     scan_en = 1'b0;
+
+    // capture mode: both resets act directly, and the register port answers on clk
+    step = "register access in test mode";
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_cycles(16);
+    test_mode_access(1'b0, ADDR_ID, 0, data);
+    if (data != ID_RESET) fail($sformatf("ID read %08h in test mode, expected %08h", data, ID_RESET));
+    test_mode_access(1'b1, ADDR_SEED, 32'h0F1E_2D3C, data);
+    test_mode_access(1'b0, ADDR_SEED, 0, data);
+    if (data != 32'h0F1E_2D3C) fail($sformatf("SEED read %08h in test mode after a write of 0F1E2D3C", data));
     test_mode = 1'b0;
     wait_cycles(4);
 

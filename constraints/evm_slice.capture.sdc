@@ -5,7 +5,7 @@ create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# test logic selected
+# test mode holds the SRAMs and bypasses reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # capture cycle with scan enable low

@@ -5,10 +5,10 @@ create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# functional operation
+# test logic held off in functional operation
 set_case_analysis 0 [get_ports test_mode]
 
-# no shifting
+# scan enable held low outside shift
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

@@ -5,10 +5,10 @@ create_clock -name clk -period 4545 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# test logic selected
+# test mode holds the SRAMs and bypasses reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
-# chains shifting
+# scan enable high so the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

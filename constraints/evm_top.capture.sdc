@@ -7,7 +7,7 @@ create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# test logic selected
+# test mode holds the SRAMs and bypasses reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # capture cycle, scan enable low

@@ -6,10 +6,10 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# functional operation
+# test logic held off in functional operation
 set_case_analysis 0 [get_ports test_mode]
 
-# no shifting
+# scan enable held low outside shift
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

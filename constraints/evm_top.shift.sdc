@@ -16,10 +16,10 @@ foreach group $groups phase {0 1 2 3 4} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# test logic selected
+# test mode holds the SRAMs and bypasses reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
-# chains shifting
+# scan enable high so the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

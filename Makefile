@@ -148,4 +148,4 @@ test:
 	$(MAKE) ci
 	$(SIGNOFF) signoff/evm_slice.toml --early $(SLICE)/3_1_global.odb
 	$(MAKE) check_floorplan
-	$(SIGNOFF) signoff/evm_top.toml --early $(TOP)/3_1_global.odb
+	$(SIGNOFF) signoff/evm_top.toml --early $(TOP)/1_synth.v

@@ -38,3 +38,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by placement after global placement"
+
+# the top's bench exercises the slice where it stands, so the top's memories come along
+[[macro]]
+name = "fakeram7_2048x39"

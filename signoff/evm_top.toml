@@ -45,3 +45,23 @@ reason = "chains are stitched by placement after global placement"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Ports outside the modes of their own budgets are timed at 40% of the period,
+# as the scan port is, since the tester drives them all alike.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["capture", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["sel_*", "fb_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]

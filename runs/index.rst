@@ -16,17 +16,17 @@ Runs
    * - first synthesis and placement
      - ``evm_slice``
      - placed
-     - +24.8
+     - +110.9
      - 0
-     - +19.1
+     - +19.3
      - not routed
      - not run
      - 6,954 (79.5 x 87.5)
    * - first synthesis and placement
      - ``evm_top``
      - placed
-     - -8.8
-     - -15.6
+     - -8.3
+     - -8.3
      - +18.7
      - not routed
      - not run
@@ -49,11 +49,11 @@ um, an aspect of 2.8:1 rather than 4:1, since the channels are held at 12 um.
 
 A first top placement missed by 188 ps on a path from the blacklist compare
 into the refill queue's entry select. Registering the hit count and the refill
-outcome, and deciding inserts a cycle ahead, brought the placed top to -8.8 ps.
+outcome, and deciding inserts a cycle ahead, brought the placed top to -8.3 ps.
 
 Chains were first 4 per slice (231 flops) and 8 at the top (414), which broke
-the 10% balance. They are now 3 per slice and 11 at the top, about 309 and
-301 flops, 23 in all.
+the 10% balance. They are now 3 per slice and 11 at the top, 308 to 309 and
+321 to 322 flops, 23 in all (placed run).
 
 Mutants
 -------

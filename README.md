@@ -21,11 +21,11 @@ is routed.
 |---|---|---|
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | bench `workload` |
 | Select within 10 cycles | 9 at most, 8 uncontended at even C | bench `workload`, `latency` |
-| 1.1 GHz at SS | placed, ideal clocks: slice +24.8 ps, top -8.8 ps (estimate) | `runs/index.rst` |
+| 1.1 GHz at SS | placed, ideal clocks: slice +110.9 ps, top -8.3 ps (estimate) | `runs/index.rst` |
 | Slice utilization 53% | 52.8% | flow floorplan report |
 | Top channels at most 12 um | 12 um between slices, spine 11.8 um | `scripts/check_floorplan.tcl` |
 | 4:1 strip | 2.8:1 (365.0 x 131.8 um), listed as a miss | `runs/index.rst` |
-| At most 24 chains, balanced within 10% | 23 chains of 301 to 309 flops (planned) | flow scan report |
+| At most 24 chains, balanced within 10% | 23 chains of 308 to 322 flops | flow scan report |
 | Cells, 24,000 a slice and 16,000 at the top | 6,088 and 21,794 | first synthesis |
 | Hold, IR drop, skew, SLVT and hold-buffer shares | not measured yet | |
 

@@ -20,17 +20,21 @@ LIB_TCL := flow/lib/kit.tcl flow/lib/flow.tcl
 PACKAGE := rtl/evm_pkg.sv
 SLICE_VIEWS := $(SLICE)/evm_slice.lef $(foreach corner,ss ff tt,$(SLICE)/evm_slice_$(corner).lib)
 
-.PHONY: all slice top synth floorplan global_place place cts abstract ci check_floorplan test clean FORCE
+.PHONY: all slice top synth floorplan global_place place cts route final gds abstract handoff ci \
+  check_floorplan test clean FORCE
 
 all: slice top
 
-slice: $(SLICE)/3_place.odb abstract
-top: $(TOP)/3_place.odb
+slice: $(SLICE)/6_final.gds abstract
+top: $(TOP)/6_final.gds
 synth: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 floorplan: $(SLICE)/2_floorplan.odb $(TOP)/2_floorplan.odb
 global_place: $(SLICE)/3_1_global.odb $(TOP)/3_1_global.odb
 place: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 cts: $(SLICE)/4_cts.odb $(TOP)/4_cts.odb
+route: $(SLICE)/5_route.odb $(TOP)/5_route.odb
+final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 
 # stamps
 # $(call stamp) writes the checksums of the prerequisites and keeps the old file when
@@ -91,7 +95,7 @@ $(BUILD)/%/stamps/3_place: flow/lib/place.tcl flow/%/setup.tcl $(LIB_TCL) \
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/3_place
 	$(call run,$*,3_place,$(OPENROAD) flow/lib/place.tcl)
 
-# clock tree, a first version that is not part of the placed hand-over
+# clock tree and repair after it
 $(BUILD)/%/stamps/4_cts: flow/%/clock.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \
     $(BUILD)/%/3_place.odb FORCE
 	$(stamp)
@@ -99,11 +103,49 @@ $(BUILD)/%/stamps/4_cts: flow/%/clock.tcl flow/%/setup.tcl $(LIB_TCL) constraint
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/4_cts
 	$(call run,$*,4_cts,$(OPENROAD) flow/$*/clock.tcl)
 
+# global and detailed route
+$(BUILD)/%/stamps/5_route: flow/lib/route.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \
+    $(BUILD)/%/4_cts.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/5_route
+	$(call run,$*,5_route,$(OPENROAD) flow/lib/route.tcl)
+
+# final database, DEF, netlist and parasitics
+$(BUILD)/%/stamps/6_final: flow/lib/final.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \
+    $(BUILD)/%/5_route.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/6_final
+	$(call run,$*,6_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(TOP)/stamps/5_route $(TOP)/stamps/6_final: $(SLICE_VIEWS)
+
+# GDS
+# The DEF is streamed with the kit's cell layouts, and the top takes the slice's own GDS.
+# The fakeram macros have no layout in the kit, so their cells stay empty.
+KIT := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_evm_slice := $(KIT)/lef/fakeram_256x64.lef
+GDS_LEFS_evm_top := $(KIT)/lef/fakeram7_2048x39.lef $(SLICE)/evm_slice.lef
+GDS_MERGE_evm_slice :=
+GDS_MERGE_evm_top := $(SLICE)/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(GDS_MERGE_$$*) $$(GDS_LEFS_$$*)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS_$*)
+	$(call run,$*,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* \
+	  -rd in_def=$(BUILD)/$*/6_final.def -rd in_files='$(CELL_GDS) $(GDS_MERGE_$*)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
 # slice views for the top: abstract LEF and one Liberty model per corner
 abstract: $(SLICE_VIEWS)
 
 $(SLICE)/stamps/abstract: flow/lib/abstract.tcl flow/evm_slice/setup.tcl $(LIB_TCL) \
-    constraints/evm_slice.model.sdc $(SLICE)/3_place.odb FORCE
+    constraints/evm_slice.model.sdc $(SLICE)/6_final.odb FORCE
 	$(stamp)
 
 $(SLICE)/evm_slice.lef: $(SLICE)/stamps/abstract
@@ -136,7 +178,8 @@ clean:
 FORCE:
 
 .PRECIOUS: $(BUILD)/%/stamps/1_synth $(BUILD)/%/stamps/2_floorplan $(BUILD)/%/stamps/3_1_global \
-  $(BUILD)/%/stamps/3_place $(BUILD)/%/stamps/4_cts $(BUILD)/%.odb $(BUILD)/%.v
+  $(BUILD)/%/stamps/3_place $(BUILD)/%/stamps/4_cts $(BUILD)/%/stamps/5_route \
+  $(BUILD)/%/stamps/6_final $(BUILD)/%.odb $(BUILD)/%.v
 
 # the README's test command: bench with mutants, the slice through global placement,
 # the early sign-off of both levels, and the floorplan and scan targets

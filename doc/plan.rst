@@ -166,6 +166,59 @@ the pipeline. BIST is a march C- of 10 operations a word: 2,560 cycles for
 the slices' SRAMs and 20,480 for the banks, all in parallel, followed by the
 fill, about 29,000 cycles or 26 us in all.
 
+Sizes and margins
+-----------------
+
+The sizes below follow from the first synthesis (``make synth``) and the
+floorplan reports of the same run, ``2_floorplan.rpt`` at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Slice cells
+     - synthesized, scan flops swapped in, at ``POOL_DEPTH`` 8
+     - 6,088 cells, 840 um2
+   * - Slice SRAMs
+     - four ``fakeram_256x64`` of 16.72 x 42.0 um
+     - 2,809 um2
+   * - Slice core
+     - (840 + 2,809) / 0.53
+     - 6,885 um2
+   * - Slice height
+     - two SRAMs stacked (84.0 um) and a free row at each edge
+     - 87.48 um
+   * - Slice width
+     - 6,885 um2 over the 86.94 um core height, rounded up to 0.432 um
+     - 79.488 um
+   * - Channels
+     - the largest multiple of 0.432 um (site and M5 track) under 12 um
+     - 11.664 um
+   * - Top width
+     - four slices, three channels, two 6.048 um edge margins
+     - 365.04 um
+   * - Top height
+     - 11.88 um of rows, a bank's depth (20.33 um), the 11.8 um spine, a
+       slice and its edge row
+     - 131.76 um
+   * - Band centre
+     - 365.04 - 2 x 6.048 - 2 x 166.6 (bank length)
+     - 19.74 um
+
+The slices came out at a quarter of their estimated size, so with channels
+held to 12 um the strip is 2.8:1 rather than 4:1. Widening the channels to
+reach 4:1 would break the 12 um channel limit, and adding logic to reach a
+size is not allowed, so the aspect stays a listed miss.
+
+The chain plan starts from the flop counts of the same run: 926 scan flops a
+slice and 3,540 at the top, 7,244 in all, which at most 24 chains spread at
+302 a chain. A slice's chains must stay inside it, so each slice takes three
+chains of 308 or 309 flops. The top's 3,540 flops in 11 chains give 321 or
+322, and the longest chain is 4.5% above the shortest, inside the 10%
+balance. That uses 23 chains and leaves one spare port.
+
 Clocks and modes
 ----------------
 

@@ -1,8 +1,8 @@
 // March C- engine for the two blacklist banks.
 // A start pulse runs {any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)} on both
 // banks in parallel with all-0 and all-1 words, one operation a cycle. Each bank's read data is
-// compared in the cycle after the read, and one last cycle takes the final compare before the
-// pass bits are loaded.
+// compared in the cycle after the read and the result is registered, so two more cycles take
+// the last compare before the pass bits are loaded.
 module evm_top_bist (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +18,8 @@ module evm_top_bist (
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
-  localparam logic [2:0] FINAL_CHECK = 3'd6;
+  localparam logic [2:0] DRAIN = 3'd6;
+  localparam logic [2:0] FINAL_CHECK = 3'd7;
 
   logic [2:0]  element;
   logic        second;
@@ -38,7 +39,7 @@ module evm_top_bist (
   assign reading = element == LAST_ELEMENT || (paired && !second);
   assign address_done = !paired || second;
 
-  assign ce = busy && element != FINAL_CHECK;
+  assign ce = busy && element <= LAST_ELEMENT;
   assign we = !reading;
   assign addr = descending ? ~index : index;
   assign wdata = {39{element[0]}};
@@ -70,6 +71,8 @@ module evm_top_bist (
       if (address_done && index == 11'h7FF) begin
         element <= element + 3'd1;
       end
+    end else if (busy && element == DRAIN) begin
+      element <= FINAL_CHECK;
     end
   end
 
@@ -86,8 +89,15 @@ module evm_top_bist (
     expect_one <= !element[0];
   end
 
-  assign mismatch[0] = check && rdata0 != {39{expect_one}};
-  assign mismatch[1] = check && rdata1 != {39{expect_one}};
+  // The bank's read data arrives late and far from here, so each compare is registered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mismatch <= '0;
+    end else begin
+      mismatch[0] <= check && rdata0 != {39{expect_one}};
+      mismatch[1] <= check && rdata1 != {39{expect_one}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin

@@ -59,3 +59,10 @@ set place_repair_setup 1
 set scan_chains_name SLICE_SCAN_CHAINS
 set scan_exclude {}
 set scan_band 5.4
+
+# routing
+set route_threads 8
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set hold_margin 10
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -7,7 +7,7 @@ source [file join $flow_root lib flow.tcl]
 start_session
 set view $::env(VIEW)
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
@@ -15,7 +15,7 @@ if {$view eq "lef"} {
   read_timing_views [list $view]
   set_cell_restrictions
   read_sdc $model_sdc
-  set_parasitic_estimates
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/6_final.spef
   write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
 }

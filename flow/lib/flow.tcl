@@ -1,7 +1,8 @@
 # Session and stage helpers shared by both levels
 
-proc start_session {} {
-  set_thread_count 4
+# Thread counts are fixed, since a run repeats exactly only at the same count.
+proc start_session {{threads 4}} {
+  set_thread_count $threads
   file mkdir $::report_dir
 }
 

@@ -21,9 +21,9 @@ PACKAGE := rtl/evm_pkg.sv
 SLICE_VIEWS := $(SLICE)/evm_slice.lef $(foreach corner,ss ff tt,$(SLICE)/evm_slice_$(corner).lib)
 
 .PHONY: all slice top synth floorplan global_place place cts route final gds abstract handoff ci \
-  check_floorplan test clean FORCE
+  check_floorplan test signoff clean FORCE
 
-all: slice top
+all: slice top abstract
 
 slice: $(SLICE)/6_final.gds abstract
 top: $(TOP)/6_final.gds
@@ -141,11 +141,13 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(GDS_MERGE_$$*) $$(GDS_LEFS_$$*
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-# slice views for the top: abstract LEF and one Liberty model per corner
+# abstract views of each level: LEF and one Liberty model per corner
+# The slice's views feed the top, and both levels' views are part of the hand-off.
+TOP_VIEWS := $(TOP)/evm_top.lef $(foreach corner,ss ff tt,$(TOP)/evm_top_$(corner).lib)
 abstract: $(SLICE_VIEWS)
 
-$(SLICE)/stamps/abstract: flow/lib/abstract.tcl flow/evm_slice/setup.tcl $(LIB_TCL) \
-    constraints/evm_slice.model.sdc $(SLICE)/6_final.odb FORCE
+$(BUILD)/%/stamps/abstract: flow/lib/abstract.tcl flow/%/setup.tcl $(LIB_TCL) \
+    constraints/%.model.sdc $(BUILD)/%/6_final.odb FORCE
 	$(stamp)
 
 $(SLICE)/evm_slice.lef: $(SLICE)/stamps/abstract
@@ -153,6 +155,42 @@ $(SLICE)/evm_slice.lef: $(SLICE)/stamps/abstract
 
 $(SLICE)/evm_slice_%.lib: $(SLICE)/stamps/abstract
 	$(call run,evm_slice,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+$(TOP)/evm_top.lef: $(TOP)/stamps/abstract
+	$(call run,evm_top,abstract_lef,VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
+
+$(TOP)/evm_top_%.lib: $(TOP)/stamps/abstract
+	$(call run,evm_top,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(SLICE)/6_final.gds $(TOP)/6_final.gds $(SLICE_VIEWS) $(TOP_VIEWS)
+	@for level in evm_slice evm_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  for mode in func capture shift; do \
+	    cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; \
+	  done; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# whole sign-off of both levels from a clean checkout, both power runs, and the own checks
+SHIFT_POWER := -D power_test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+signoff: handoff
+	@status=0; \
+	$(SIGNOFF) signoff/evm_slice.toml || status=1; \
+	$(SIGNOFF) signoff/evm_slice.toml --only power,ir $(SHIFT_POWER) \
+	  --out $(BUILD)/signoff/evm_slice_shift_power || status=1; \
+	$(SIGNOFF) signoff/evm_top.toml || status=1; \
+	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) \
+	  --out $(BUILD)/signoff/evm_top_shift_power || status=1; \
+	scripts/own_checks || status=1; \
+	exit $$status
 
 # CI: the slice through global placement, then its gate
 ci: $(SLICE)/3_1_global.odb

@@ -42,3 +42,19 @@ reason = "chains are stitched by placement after global placement"
 # the top's bench exercises the slice where it stands, so the top's memories come along
 [[macro]]
 name = "fakeram7_2048x39"
+
+# Peak power is the sustained workload with retirements in func, on slice 0 where it stands.
+# The second power and drop run takes random data in shift:
+#   -D power_test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+[vars]
+power_test = "workload"
+power_mode = "func"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+
+[power]
+workload = "test=$power_test"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
+macro_mw.fakeram_256x64 = 3.0

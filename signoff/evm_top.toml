@@ -1,5 +1,5 @@
 # Malchow-EVM top level: implementation settings
-include = "signoff/evm_top.limits.toml"
+include = ["signoff/evm_top.limits.toml", "flow/evm_top/bumps.toml"]
 design = "designs/evm_top.json"
 patience = 6
 
@@ -40,11 +40,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by placement after global placement"
 
-# the sustained workload with retirements is the peak in func
+# Peak power is the sustained workload with retirements in func. The second power and drop
+# run takes random data in shift:
+#   -D power_test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+[vars]
+power_test = "workload"
+power_mode = "func"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+
 [power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
+workload = "test=$power_test"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
+macro_mw.fakeram7_2048x39 = 5.0
 
 # Ports outside the modes of their own budgets are timed at 40% of the period,
 # as the scan port is, since the tester drives them all alike.
@@ -65,3 +75,9 @@ name = ["sel_*", "fb_*"]
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "evm_generator"
+text = ["default: begin"]
+reason = "the sequencer state holds one of the five codes of state_t from reset on, and no transition leads to the three unused codes"

@@ -43,10 +43,15 @@ source [kit_file openRoad make_tracks.tcl]
 # Two columns of two, flush with the west and east edges and the top of the core. The fakeram
 # pins are all on the macro's west edge, so the west column is mirrored to face the middle.
 set srams [macro_instances]
-set column_bottom [expr {$core_top - 2 * $sram_height}]
+# The bottom is rounded down to the M4 pitch, so that place_macro leaves the pins on their
+# tracks without pushing the column past the core.
+# The two SRAMs of a column stand a few M4 pitches apart, since a wire to the upper one's
+# lowest pin breaks M4 spacing to the lower one's obstruction when they abut.
+set sram_gap 0.48
+set column_bottom [snap [expr {$core_top - 2 * $sram_height - $sram_gap}] 0.048 down]
 set east_x [expr {$die_width - $sram_width}]
 foreach inst $srams x [list 0 0 $east_x $east_x] orientation {MY MY R0 R0} level {1 0 1 0} {
-  place_macro_at $inst $x [expr {$column_bottom + $level * $sram_height}] $orientation
+  place_macro_at $inst $x [expr {$column_bottom + $level * ($sram_height + $sram_gap)}] $orientation
 }
 
 # rows and taps
@@ -74,6 +79,29 @@ define_pdn_grid -name sram -macro -cells $macro_names -voltage_domains CORE \
   -halo [lrepeat 4 $macro_keepout]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+
+# no supply strap over an SRAM's pins
+set clear [dbu 1.0]
+foreach inst [macro_instances] {
+  set pin_edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend pin_edges [$box xMin] [$box xMax]
+  }
+  set left [tcl::mathfunc::min {*}$pin_edges]
+  set right [tcl::mathfunc::max {*}$pin_edges]
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box xMax] > $left - $clear && [$box xMin] < $right + $clear} {
+          error "$net strap at x [microns [$box xMin]] lies over the pins of [$inst getName]"
+        }
+      }
+    }
+  }
+}
 
 # pins
 # Every signal pin is on the south edge between the SRAM columns, in spine order:

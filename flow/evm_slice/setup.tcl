@@ -45,7 +45,9 @@ set macro_keepout 2.16
 
 # power grid
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# The M5 offset keeps every strap at least a micron from the SRAMs' pin edges, where a
+# strap over the M4 pins leaves them no access.
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.9}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # taps
@@ -59,10 +61,16 @@ set place_repair_setup 1
 set scan_chains_name SLICE_SCAN_CHAINS
 set scan_exclude {}
 set scan_band 5.4
+set scan_inner {}
 
 # routing
 set route_threads 8
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set hold_margin 10
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill comes in every threshold flavour, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells [kit_cell_name $base $vt]
+  }
+}

@@ -1,22 +1,96 @@
-# evm_top clock tree, first version
+# evm_top clock structure
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root lib flow.tcl]
+source [file join $flow_root lib clock.tcl]
 start_session
 open_stage 3_place
 estimate_parasitics -placement
+set block [ord::get_db_block]
 
-# tree
-# clk enters at the south centre and reaches the five group gates beside it, which are
-# placed at the floorplan. The gates' outputs run to the slices' clk pins and to the top's
-# own registers. The banks stay on the register tree, since a macro tree would clock them
-# well ahead of the flops and cost hold buffers on their inputs.
+# root
+# clk enters at the south centre right under the five group gates and the phase ring.
+# One strong buffer at the pin drives them all, and each gate then starts one branch.
+set gate_top [$block findInst u_test_ctrl.u_cg_top.u_cell]
+lassign [iterm_centre [$gate_top findITerm CLK]] gate_x gate_y
+insert_after_port $clock_port $tree_root_buffer clock_root $gate_x [expr {$gate_y - 0.54}]
+
+set top_net [[$gate_top findITerm GCLK] getNet]
+set register_net [[[$block findInst u_test_ctrl.u_reg_clk_mux.u_cell_select] findITerm Y] getNet]
+
+# trunks
+# Each slice gate drives its slice's clk pin through a trunk of equal buffers, which runs
+# north through the band centre into the spine, along the spine and up to the pin.
+set bank_top 0
+foreach bank [macros_of fakeram7_2048x39] {
+  set bank_top [expr {max($bank_top, [microns [[$bank getBBox] yMax]])}]
+}
+set slice_bottom [microns [[[$block findInst u_slice0] getBBox] yMin]]
+set spine_y [expr {($bank_top + $slice_bottom) / 2}]
+set trunks {}
+foreach index {0 1 2 3} {
+  set gate [$block findInst u_test_ctrl.u_cg_slice$index.u_cell]
+  set pin [[$block findInst u_slice$index] findITerm clk]
+  set start [iterm_centre [$gate findITerm GCLK]]
+  set end [iterm_centre $pin]
+  set path [list $start [list [lindex $start 0] $spine_y] [list [lindex $end 0] $spine_y] \
+    [list [lindex $end 0] [expr {[lindex $end 1] - 1.0}]]]
+  set buffers [build_trunk [$gate findITerm GCLK] $path $trunk_stages $trunk_buffer trunk_slice$index]
+  dict set trunks $index $buffers
+}
+
+# trees of the top's own registers and of the register port
+# Only these nets get a tree. The trunks are left as built, and no latency is balanced
+# across the gates here, because the tool's balancing stacked delay buffers on the root.
 restrict_fast_cells 1
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-  -sink_clustering_enable -macro_clustering_size 1 -dont_use_dummy_load
+clock_tree_synthesis -clk_nets [list [$top_net getName] [$register_net getName]] \
+  -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter -dont_use_dummy_load
+detailed_placement -max_displacement {1000 200}
 set_propagated_clock [all_clocks]
-repair_clock_nets
+estimate_parasitics -placement
+
+# balance the slices against the top
+# A slice's flops see their trunk's arrival at the pin plus the slice's own insertion
+# delay, from its timing view. Whichever side is earlier gets delay buffers at its root.
+set insertion [expr {1e-12 * [slice_insertion_ps [dict get $macro_liberty ss]]}]
+set top_arrival [mean_register_arrival clk [list evm_slice fakeram7_2048x39]]
+set report "slice insertion [format %.1f [expr {1e12 * $insertion}]] ps\n"
+append report "top registers [format %.1f [expr {1e12 * $top_arrival}]] ps\n"
+set slice_arrivals {}
+foreach index {0 1 2 3} {
+  set pin [[$block findInst u_slice$index] findITerm clk]
+  dict set slice_arrivals $index [expr {[pin_clock_arrival $pin clk] + $insertion}]
+}
+# Two rounds: the second corrects the first with the measured stage delays.
+set stage_delay [expr {1e-12 * $balance_stage_ps}]
+foreach round {1 2} {
+  set latest [tcl::mathfunc::max $top_arrival {*}[dict values $slice_arrivals]]
+  set added [add_root_delay [$gate_top findITerm GCLK] [expr {$latest - $top_arrival}] $stage_delay \
+    $balance_buffer balance${round}_top]
+  append report "round $round, top root: $added stages\n"
+  foreach index {0 1 2 3} {
+    set gate [$block findInst u_test_ctrl.u_cg_slice$index.u_cell]
+    set added [add_root_delay [$gate findITerm GCLK] [expr {$latest - [dict get $slice_arrivals $index]}] \
+      $stage_delay $balance_buffer balance${round}_slice$index]
+    append report "round $round, slice $index at [format %.1f [expr {1e12 * [dict get $slice_arrivals $index]}]] ps: $added stages\n"
+  }
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+  set top_arrival [mean_register_arrival clk [list evm_slice fakeram7_2048x39]]
+  foreach index {0 1 2 3} {
+    set pin [[$block findInst u_slice$index] findITerm clk]
+    dict set slice_arrivals $index [expr {[pin_clock_arrival $pin clk] + $insertion}]
+  }
+}
+append report "after balancing\n"
+append report "top registers [format %.1f [expr {1e12 * $top_arrival}]] ps\n"
+foreach index {0 1 2 3} {
+  append report "slice $index flops [format %.1f [expr {1e12 * [dict get $slice_arrivals $index]}]] ps\n"
+}
+write_report $report_dir/4_cts_balance.rpt $report
+puts $report
 
 # Port budgets follow the tree, so the SDC is read again once the tree is built.
 set ::clock_tree_built 1
@@ -24,15 +98,15 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # hold at the fast corner, then setup
-detailed_placement
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 restrict_fast_cells 0
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
 report_stage_timing 4_cts ss
+report_stage_timing 4_cts_ff ff
 report_clock_skew -digits 1 > $report_dir/4_cts_skew.rpt
 save_stage 4_cts

@@ -79,6 +79,21 @@ foreach gate [lsort -command compare_names $gates] {
   set x [expr {$x + [[$gate getMaster] getWidth] + [dbu 0.6]}]
 }
 
+# channels beside the slices
+# A cell in a channel beside a slice can reach the rest of the top only down that channel,
+# since the slices leave no horizontal track below M7. The placer does not see that, so
+# these channels are closed to cells. Their rows keep their taps and fill.
+set block [ord::get_db_block]
+set edges [list 0]
+foreach inst $slices {
+  set box [$inst getBBox]
+  lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [dbu $die_width]
+foreach {left right} $edges {
+  odb::dbBlockage_create $block $left [dbu $slice_y] $right [dbu $die_height]
+}
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_keepout -halo_width_y $macro_keepout

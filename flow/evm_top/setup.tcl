@@ -73,10 +73,28 @@ set scan_chains_name TOP_SCAN_CHAINS
 # The phase ring is no scan logic: it is what clocks the chains.
 set scan_exclude {u_test_ctrl.*}
 set scan_band 5.4
+# The register port's flops run on reg_clk in func, and a scan port next to them would
+# make an input or output cross between the clocks.
+set scan_inner {u_reg_port.*}
 
 # routing
 set route_threads 8
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set hold_margin 10
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill comes in every threshold flavour, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells [kit_cell_name $base $vt]
+  }
+}
+
+# clock
+set trunk_stages 4
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set tree_root_buffer BUFx12f_ASAP7_75t_R
+set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set sink_cluster_size 20
+set sink_cluster_diameter 50
+set balance_buffer BUFx4f_ASAP7_75t_R
+set balance_stage_ps 20

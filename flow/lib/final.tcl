@@ -5,6 +5,11 @@ source [file join $flow_root lib flow.tcl]
 start_session
 read_db $build_dir/5_route.odb
 
+# rows filled after routing, as the kit's stock flow does
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $build_dir/6_final.def
@@ -31,6 +36,7 @@ write_spef $build_dir/6_final.spef
 # timing at both corners on the extracted parasitics
 read_timing_views $corners
 set_cell_restrictions
+set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {

@@ -138,15 +138,18 @@ proc instance_areas {} {
   return [list $cells $macros]
 }
 
-# The lower-left corner of the turned macro lands at x y.
+# The lower-left corner of the turned macro lands at x y. place_macro then puts the pins
+# on their layer's tracks, which may move the macro by part of a track pitch. Pins off
+# their tracks had no access for the router on the mirrored SRAMs.
 proc place_macro_at {inst x y orientation} {
-  $inst setOrient $orientation
-  $inst setLocation [dbu $x] [dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+  set moved [expr {max(abs([$box xMin] - [dbu $x]), abs([$box yMin] - [dbu $y]))}]
+  if {$moved > [dbu 0.1]} {
     error "[$inst getName] landed at [microns [$box xMin]] [microns [$box yMin]], not at $x $y"
   }
+  return [list [microns [$box xMin]] [microns [$box yMin]]]
 }
 
 # Stock tapcell leaves rows under about 14 um without taps. This adds one tap at each end

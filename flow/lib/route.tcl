@@ -26,7 +26,7 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $hold_margin
 restrict_fast_cells 0
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -guide_file $build_dir/route.guide \
   -congestion_report_file $report_dir/5_congestion_incremental.rpt
 global_connect
@@ -43,10 +43,5 @@ check_antennas -report_file $report_dir/5_antenna.rpt
 # detailed route
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
   -droute_end_iter 64 -or_seed 1 -save_guide_updates -verbose 1
-
-# rows filled after routing, as the kit's stock flow does
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 save_stage 5_route

@@ -178,7 +178,7 @@ proc stitch_scan_chains {chains band_height} {
   foreach index $ports {
     set end [expr {(($chain + 1) * $total) / $chains}]
     incr chain
-    set members [lrange $order $start [expr {$end - 1}]]
+    set members [keep_off_chain_ends [lrange $order $start [expr {$end - 1}]] $::scan_inner]
     set start $end
     set in_net [[$block findBTerm [bus_bit scan_in $index]] getNet]
     set previous $in_net
@@ -192,6 +192,28 @@ proc stitch_scan_chains {chains band_height} {
     lappend lengths [list $index [llength $members]]
   }
   return $lengths
+}
+
+# Flops that match the patterns go to the middle of their chain, so that no scan port
+# meets them.
+proc keep_off_chain_ends {members patterns} {
+  set inner {}
+  set outer {}
+  foreach flop $members {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$flop getName]]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      lappend inner $flop
+    } else {
+      lappend outer $flop
+    }
+  }
+  set half [expr {[llength $outer] / 2}]
+  return [concat [lrange $outer 0 [expr {$half - 1}]] $inner [lrange $outer $half end]]
 }
 
 # QN of a flop whose output is unused gets a net of its own

@@ -373,6 +373,12 @@ Resets against an access:
 * A request raised in the first ``reg_clk`` cycle after either reset ends is
   performed and acknowledged normally.
 
+In test mode (``test_mode`` 1) the port is clocked from ``clk`` instead of
+``reg_clk``, and both resets act on it without synchronizers, so in capture an
+access completes as above on ``clk`` edges. In shift the port's clock pulses on
+the first ``clk`` edge after ``scan_en`` rises and on every fifth edge after
+that, and ``reg_ack`` and ``reg_rdata`` change on no other edge.
+
 Registers
 ---------
 

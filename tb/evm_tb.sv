@@ -1449,6 +1449,76 @@ module evm_tb;
     wait_response(t);
   endtask
 
+  // Refill count n draws the fill value of record n ^ 32 again, so a refill of that record's
+  // destination at count n takes two candidates once the record has retired.
+  localparam int CHAIN_MAX = 16;
+  localparam int TAIL_MAX = 32;
+
+  // fill record whose value refill count n draws again, or -1
+  function automatic int refill_record(int n);
+    foreach (refill_kernel[i])
+      if ((n ^ refill_kernel[i]) < FILL_COUNT) return n ^ refill_kernel[i];
+    return -1;
+  endfunction
+
+  // Planned hits and fillers (dest -1) in count order. Events accepted at odd C and at the even
+  // C after it share a slice cycle, so each hit gets such a pair of its own, on a slice that no
+  // earlier event can hold up. A cycle with fb_ready low books every slice, since it may carry a
+  // refill lookup to any of them. The slots of the hits then go invalid in acceptance order.
+  task automatic send_counts(planned_t plan[$]);
+    longint free_pair[4] = '{0, 0, 0, 0};
+    longint lookup_pair = -1;
+    longint hit_pair = -1;
+    foreach (plan[i]) begin
+      bit sent = 1'b0;
+      while (!sent && !failed) begin
+        logic [31:0] hits = model.hit_count;
+        longint pair = (longint'(c_of(cyc)) + 1) / 2;
+        bit go = 1'b0;
+        if (lookup_pair >= 0 && lookup_pair < pair) begin
+          foreach (free_pair[x]) free_pair[x] = (free_pair[x] > lookup_pair ? free_pair[x] : lookup_pair) + 1;
+          lookup_pair = -1;
+        end
+        if (!fb_ready) lookup_pair = pair;
+        else if (plan[i].dest >= 0) begin
+          go = hit_pair < pair && free_pair[plan[i].dest % 4] <= pair && !(c_of(cyc) % 2 == 0 && lookup_pair == pair);
+          fb_dest = 10'(plan[i].dest);
+          fb_slot = 3'(plan[i].slot);
+          fb_kind = 2'(plan[i].kind);
+        end else begin
+          int d;
+          int s;
+          int x = rnd.below(4);
+          for (int k = 0; k < 4 && !go; k++)
+            if (free_pair[(x + k) % 4] <= pair) begin
+              do begin
+                d = slice_dest((x + k) % 4);
+                s = rnd.below(POOL_DEPTH);
+              end while (avoided(d) || model.refill_pending(d, s));
+              go = 1'b1;
+            end
+          fb_dest = 10'(d);
+          fb_slot = 3'(s);
+          fb_kind = 2'(KIND_LOSS);
+        end
+        fb_valid = go;
+        tick();
+        if (go) begin
+          if (last_fb_time != cyc - 1) fail("a planned feedback was not taken although fb_ready was high");
+          if (plan[i].dest >= 0) begin
+            if ((model.hit_count != hits) != plan[i].hit)
+              fail($sformatf("stimulus error: feedback to dest %0d at count %0d hit %0d, planned %0d",
+                             plan[i].dest, model.event_count - 1, model.hit_count != hits, plan[i].hit));
+            hit_pair = pair;
+          end
+          free_pair[int'(fb_dest) % 4] = pair + 1;
+          sent = 1'b1;
+        end
+      end
+    end
+    fb_valid = 1'b0;
+  endtask
+
   task automatic test_blacklist();
     longint t;
     longint low;
@@ -1783,6 +1853,93 @@ module evm_tb;
         send_planned(plan, 1'b1, t);
         observe_refills(dests, slots, first, t);
       end
+    end
+    drain();
+
+    // plan: a chain of two-lookup refills, then plain hits right behind it
+    step = "plan of a full refill queue";
+    write_config(ADDR_STAMP_SHIFT, 6);
+    begin
+      int target = 3;
+      int n = int'(model.refill_count);
+      int chain = 0;
+      longint low = longint'(model.event_count) + 300;
+      longint hit_counts[$];
+      int hit_dests[$];
+      planned_t retire_first[$];
+      planned_t plan[$];
+      longint t;
+      int first;
+
+      while (chain < CHAIN_MAX) begin
+        int f = refill_record(n);
+        int d = f % DESTS;
+        int offered = -1;
+        longint best = -1;
+        if (f < 0 || f / DESTS == target || !plannable(f) || !model.valid[d * POOL_DEPTH + target] ||
+            listed(d, entropy_hash(10'(d), model.seed, 1'b1, 21'(n + 1))))
+          break;
+        for (int s = 0; s < POOL_DEPTH; s++) begin
+          longint c = offer_count(s * DESTS + d, low);
+          if (s != target && s != f / DESTS && plannable(s * DESTS + d) && c >= 0 && (best < 0 || c < best)) begin
+            best = c;
+            offered = s;
+          end
+        end
+        if (best < 0 || (chain > 0 && best > low + 200)) break;
+        retire_first.push_back(planned(d, f / DESTS, KIND_ECN, 1'b0));
+        retire_first.push_back(planned(d, offered, KIND_ECN, 1'b0));
+        avoid_dests.push_back(d);
+        hit_counts.push_back(best);
+        hit_dests.push_back(d);
+        low = best + 1;
+        n += 2;
+        chain++;
+      end
+      if (chain < 8) fail($sformatf("stimulus error: a chain of %0d two-lookup refills is too short", chain));
+
+      for (longint c = low; c < low + 2 * TAIL_MAX && hit_dests.size() < chain + TAIL_MAX; c++) begin
+        int f = fill_of_count(c);
+        if (plannable(f) && f / DESTS != target && model.valid[(f % DESTS) * POOL_DEPTH + target]) begin
+          retire_first.push_back(planned(f % DESTS, f / DESTS, KIND_ECN, 1'b0));
+          avoid_dests.push_back(f % DESTS);
+          hit_counts.push_back(c);
+          hit_dests.push_back(f % DESTS);
+        end
+      end
+      $display("plan: %0d two-lookup refills from refill count %0d and %0d plain hits, at counts %0d to %0d",
+               chain, model.refill_count, hit_dests.size() - chain, hit_counts[0], hit_counts[$]);
+      send_planned(retire_first, 1'b0, t);
+      foreach (retire_first[i])
+        if (!listed(retire_first[i].dest, fill_value(retire_first[i].dest, retire_first[i].slot)))
+          fail("stimulus error: a retired fill value of the full refill queue was pushed out");
+
+      // hits fill the refill queue while the chain drains it at half rate
+      step = "full refill queue";
+      filler_to(hit_counts[0]);
+      for (longint c = hit_counts[0], k = 0; c <= hit_counts[$]; c++)
+        if (c == hit_counts[k]) begin
+          plan.push_back(planned(hit_dests[k], target, KIND_ECN, 1'b1));
+          k++;
+        end else plan.push_back(planned(-1, 0, KIND_LOSS, 1'b0));
+      first = model.refills.size();
+      send_counts(plan);
+      if (model.refills.size() - first != hit_dests.size())
+        fail("stimulus error: the planned refills did not all start");
+      for (int id = first; id < first + chain; id++)
+        if (model.refills[id].lookups != 2) fail("stimulus error: a refill of the chain did not take two candidates");
+      figure("full_queue_refills", hit_dests.size());
+
+      // after the last landing the other slots are acknowledged, so a select sees the refill
+      while (cyc <= model.last_deadline() + 1) tick();
+      foreach (hit_dests[i])
+        for (int s = 0; s < POOL_DEPTH; s++)
+          if (s != target) feedback_held(hit_dests[i], s, KIND_ACK, t);
+      foreach (hit_dests[i]) begin
+        if (oldest_slot(hit_dests[i]) != target) fail("stimulus error: a refilled slot is not the oldest");
+        send_select(hit_dests[i], t);
+      end
+      wait_response(t);
     end
     drain();
     check_counters_exact("at the end");
@@ -2397,9 +2554,28 @@ module evm_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     figure("shift_start_ns", ns_now());
-    repeat (3000) begin
-      tick();
-      for (int i = 0; i < SCAN_CHAINS; i++) scan_in[i] = rnd.chance(50);
+
+    // Reads of ID run through the shift, and only their timing is checked, because on a netlist
+    // with scan chains the port's flops carry chain data instead.
+    step = "register port in shift";
+    begin
+      logic ack_before = reg_ack;
+      logic [31:0] rdata_before = reg_rdata;
+      int acks = 0;
+      reg_write = 1'b0;
+      reg_addr = 8'(ADDR_ID);
+      for (int shift_edge = 1; shift_edge <= 3000; shift_edge++) begin
+        tick();
+        if ((reg_ack != ack_before || reg_rdata != rdata_before) && (shift_edge - 1) % 5 != 0)
+          fail($sformatf("reg_ack or reg_rdata changed on clk edge %0d of the shift, not one of every fifth from the first", shift_edge));
+        if (reg_ack && !ack_before) acks++;
+        ack_before = reg_ack;
+        rdata_before = reg_rdata;
+        reg_req = !reg_ack;
+        for (int i = 0; i < SCAN_CHAINS; i++) scan_in[i] = rnd.chance(50);
+      end
+      reg_req = 1'b0;
+      figure("shift_register_acks", acks);
     end
     figure("shift_end_ns", ns_now());
     scan_in = '0;

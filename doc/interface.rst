@@ -298,9 +298,10 @@ A slot that was written invalid because its fresh value was not clean is
 refilled by the block itself: the generator draws refill candidates until one
 is clean, then writes the slot with that value, counts 0, valid set, and the
 stamp of the retiring event. Between the retirement and the refill the slot
-is invalid. A refill whose first candidate is clean lands within 60 cycles
-of the acceptance of the retiring feedback, counting ``fb_ready`` low
-cycles. A feedback accepted for the slot in between is a feedback to an
+is invalid. A refill lands no earlier than 10 cycles after the acceptance
+of the retiring feedback, since its candidate is drawn only once the
+retirement notice reaches the top, and one whose first candidate is clean
+lands within 60 cycles, counting ``fb_ready`` low cycles. A feedback accepted for the slot in between is a feedback to an
 invalid slot. A select in between does not see the slot.
 
 Ready and throughput

@@ -1519,6 +1519,46 @@ module evm_tb;
     fb_valid = 1'b0;
   endtask
 
+  // Slot 0 of `dest` is written invalid by a hit at `count`. The other slots are acknowledged
+  // just before and STAMP_SHIFT 15 holds now still, so slot 0 is the pick whenever it is valid.
+  // The two feedbacks to the invalid slot each come behind a select of the same slice, so that
+  // they find the record as stored, while the select beside the retirement sees it forwarded.
+  task automatic invalid_slot_case(int dest, longint count);
+    longint t;
+    longint t_retire;
+    logic [31:0] hits;
+    logic [31:0] invalid;
+    int id;
+    filler_to(count);
+
+    // now must not move before the refill is seen
+    while (c_of(cyc) % 32768 > 32000) tick();
+    for (int s = 1; s < POOL_DEPTH; s++) feedback_held(dest, s, KIND_ACK, t);
+    wait_cycles(16);
+    if (oldest_slot(dest) != 0) fail("stimulus error: slot 0 is not the pick before its retirement");
+
+    // retirement with a hit, then feedback to the invalid slot
+    hits = model.hit_count;
+    invalid = model.invalid_count;
+    send_both(dest, dest, 0, KIND_ECN, t_retire);
+    if (model.hit_count != hits + 1 || model.valid[dest * POOL_DEPTH])
+      fail($sformatf("stimulus error: feedback to dest %0d slot 0 at count %0d was planned to hit", dest, count));
+    id = model.refills.size() - 1;
+    if (oldest_slot(dest) == 0) fail("stimulus error: the invalid slot is still the pick");
+    send_both(dest ^ 4, dest, 0, KIND_ECN, t);
+    send_both(dest, dest, 0, KIND_ACK, t);
+    if (model.invalid_count != invalid + 2) fail("stimulus error: the feedbacks did not find slot 0 invalid");
+    $display("invalid slot 0 of dest %0d from cycle %0d, refill due by cycle %0d", dest, t_retire,
+             model.refills[id].deadline);
+
+    // selects until the refill has landed
+    while (cyc <= model.refills[id].deadline + 2 && !failed) send_select(dest, t);
+    wait_response(t);
+    if (model.refills[id].seen_landed > model.refills[id].deadline)
+      fail($sformatf("refill of dest %0d slot 0 not seen by any select before its deadline", dest));
+    figure($sformatf("invalid_slot%0d_refill_seen_after_cycles", dest % 4), model.refills[id].seen_landed - t_retire);
+  endtask
+
   task automatic test_blacklist();
     longint t;
     longint low;
@@ -1940,6 +1980,43 @@ module evm_tb;
         send_select(hit_dests[i], t);
       end
       wait_response(t);
+    end
+    drain();
+
+    // plan: slot 0 of one destination per slice, whose candidate repeats a fill value retired before
+    step = "plan of invalid slots";
+    write_config(ADDR_STAMP_SHIFT, 15);
+    begin
+      longint low = longint'(model.event_count) + 100;
+      int dests[4];
+      longint counts[4];
+      planned_t retire_first[$];
+      longint t;
+      for (int slice = 0; slice < 4; slice++) begin
+        int chosen = -1;
+        longint best = -1;
+        for (int f = slice; f < FILL_COUNT; f += 4) begin
+          longint c;
+          if (f / DESTS == 0 || !plannable(f)) continue;
+          c = offer_count(f, low);
+          if (c >= 0 && (best < 0 || c < best)) begin
+            best = c;
+            chosen = f;
+          end
+        end
+        if (chosen < 0) fail("stimulus error: no record for an invalid slot");
+        dests[slice] = chosen % DESTS;
+        counts[slice] = best;
+        avoid_dests.push_back(chosen % DESTS);
+        retire_first.push_back(planned(chosen % DESTS, chosen / DESTS, KIND_ECN, 1'b0));
+        low = best + 8;
+      end
+      $display("plan: invalid slot 0 of dests %0d %0d %0d %0d at counts %0d %0d %0d %0d",
+               dests[0], dests[1], dests[2], dests[3], counts[0], counts[1], counts[2], counts[3]);
+      send_planned(retire_first, 1'b0, t);
+
+      step = "feedback and selects to an invalid slot";
+      foreach (dests[i]) invalid_slot_case(dests[i], counts[i]);
     end
     drain();
     check_counters_exact("at the end");

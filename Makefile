@@ -56,6 +56,13 @@ endef
 
 rtl_sources = $(shell cat flow/$(1)/sources.f)
 
+# The banks' LEF is a run-time copy that opens their pin edge to the router.
+KIT := $(FLOW_HOME)/platforms/asap7
+BANK_LEF := $(BUILD)/views/fakeram7_2048x39.lef
+
+$(BANK_LEF): flow/views/bank_lef.tcl $(KIT)/lef/fakeram7_2048x39.lef
+	tclsh flow/views/bank_lef.tcl $(KIT)/lef/fakeram7_2048x39.lef $@
+
 # synthesis
 $(BUILD)/%/stamps/1_synth: flow/lib/synth.tcl flow/lib/kit.tcl flow/%/setup.tcl flow/%/sources.f \
     $$(call rtl_sources,$$*) FORCE
@@ -70,7 +77,7 @@ $(SLICE)/stamps/2_floorplan: flow/evm_slice/floorplan.tcl flow/evm_slice/setup.t
 	$(stamp)
 
 $(TOP)/stamps/2_floorplan: flow/evm_top/floorplan.tcl flow/evm_top/setup.tcl flow/evm_top/bumps.toml \
-    $(LIB_TCL) flow/lib/scan.tcl flow/lib/pins.tcl $(TOP)/1_synth.v $(SLICE_VIEWS) FORCE
+    $(LIB_TCL) flow/lib/scan.tcl flow/lib/pins.tcl $(TOP)/1_synth.v $(SLICE_VIEWS) $(BANK_LEF) FORCE
 	$(stamp)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/2_floorplan
@@ -124,11 +131,10 @@ $(TOP)/stamps/5_route $(TOP)/stamps/6_final: $(SLICE_VIEWS)
 # GDS
 # The DEF is streamed with the kit's cell layouts, and the top takes the slice's own GDS.
 # The fakeram macros have no layout in the kit, so their cells stay empty.
-KIT := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_evm_slice := $(KIT)/lef/fakeram_256x64.lef
-GDS_LEFS_evm_top := $(KIT)/lef/fakeram7_2048x39.lef $(SLICE)/evm_slice.lef
+GDS_LEFS_evm_top := $(BANK_LEF) $(SLICE)/evm_slice.lef
 GDS_MERGE_evm_slice :=
 GDS_MERGE_evm_top := $(SLICE)/6_final.gds
 
@@ -219,13 +225,13 @@ FORCE:
   $(BUILD)/%/stamps/3_place $(BUILD)/%/stamps/4_cts $(BUILD)/%/stamps/5_route \
   $(BUILD)/%/stamps/6_final $(BUILD)/%.odb $(BUILD)/%.v
 
-# the README's test command: bench with mutants, the slice through global placement,
+# the README's test command: bench with mutants and coverage, the slice through global placement,
 # the early sign-off of both levels, and the floorplan and scan targets
 SIGNOFF := signoff run
 
 test:
-	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice
+	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
 	$(MAKE) ci
 	$(SIGNOFF) signoff/evm_slice.toml --early $(SLICE)/3_1_global.odb
 	$(MAKE) check_floorplan

@@ -257,6 +257,32 @@ registered on ``reg_clk`` before it crosses, requests and completions cross
 as toggles through two-stage synchronizers, and address, data and read data
 cross as held values qualified by those toggles.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the south centre, right under the five group gates and the
+phase ring, and one ``BUFx12f`` at the pin drives all ten. From there each
+gate starts its own branch, and no tree is built across the gates, because
+the tool's own balancing across them stacked about 200 delay buffers on the
+root (3 ns of latency) in a trial run.
+
+* ``u_cg_top`` feeds the tree of the top's own registers and the two banks,
+  built by the tool on that net alone. The register port's tree hangs on the
+  test clock mux.
+* ``u_cg_slice0`` to ``u_cg_slice3`` each drive a trunk of four ``BUFx12f``
+  stages, evenly spaced along a path that runs north through the band centre,
+  along the middle of the spine and up to the slice's ``clk`` pin. Each slice
+  builds its own tree from that pin.
+
+A slice's flops see their trunk's arrival at the ``clk`` pin plus the
+slice's insertion delay, which the slice's timing view gives (166 ps at SS).
+After the trees are built, the flow measures both sides and adds ``BUFx4f``
+delay stages at the output of whichever gate is early, in two rounds. In the
+first routed top this put the top's registers at 423 ps and the slices' flops
+at 414 to 424 ps at SS (``4_cts_balance.rpt``, estimated parasitics). The
+skew across the hierarchy is measured flat on both levels' netlists and
+parasitics by ``scripts/clock_skew``.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

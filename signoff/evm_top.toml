@@ -8,8 +8,10 @@ synth = "build/evm_top/1_synth.v"
 odb = "build/evm_top/6_final.odb"
 gds = "build/evm_top/6_final.gds"
 
+# the flow's run-time copy of the kit's LEF, with the pin edge open to the router
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/views/fakeram7_2048x39.lef"
 
 [[macro]]
 name = "fakeram_256x64"

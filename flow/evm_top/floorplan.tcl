@@ -57,6 +57,33 @@ foreach inst $banks x $bank_x orientation {MYR90 R270} {
   place_macro_at $inst $x $bank_y $orientation
 }
 
+# M4 along the banks' pin edges
+# The banks' run-time LEF leaves a 96 nm strip along the pin edge free of obstruction, so
+# that vias from M5 can reach the pins. M4 is blocked there again but for a window of
+# 0.4 um around each pin, so no wire runs along the inside of a bank.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set window [dbu 0.2]
+foreach inst $banks {
+  set box [$inst getBBox]
+  set top [$box yMax]
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMax] != $top} {
+      error "[$iterm getName] is not on the pin edge of [$inst getName]"
+    }
+    lappend centres [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  }
+  set left [$box xMin]
+  foreach centre [lsort -integer $centres] {
+    odb::dbObstruction_create $block $m4 $left [expr {$top - [dbu 0.096]}] [expr {$centre - $window}] $top
+    set left [expr {$centre + $window}]
+  }
+  odb::dbObstruction_create $block $m4 $left [expr {$top - [dbu 0.096]}] [$box xMax] $top
+}
+
 # clock gates
 # The five group gates sit together at the centre of the band, so that the root of clk
 # from the south edge reaches them over equal distances and the slices' branches start
@@ -82,7 +109,8 @@ foreach gate [lsort -command compare_names $gates] {
 # channels beside the slices
 # A cell in a channel beside a slice can reach the rest of the top only down that channel,
 # since the slices leave no horizontal track below M7. The placer does not see that, so
-# these channels are closed to cells. Their rows keep their taps and fill.
+# these channels are closed to global placement by soft blockages. Their rows keep their
+# taps and fill.
 set block [ord::get_db_block]
 set edges [list 0]
 foreach inst $slices {
@@ -91,7 +119,8 @@ foreach inst $slices {
 }
 lappend edges [dbu $die_width]
 foreach {left right} $edges {
-  odb::dbBlockage_create $block $left [dbu $slice_y] $right [dbu $die_height]
+  set blockage [odb::dbBlockage_create $block $left [dbu $slice_y] $right [dbu $die_height]]
+  $blockage setSoft
 }
 
 # rows and taps

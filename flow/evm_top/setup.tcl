@@ -21,7 +21,8 @@ set synth_vts {R L}
 set cell_vts {R L SL}
 set corners {ss ff}
 set macro_names {fakeram7_2048x39 evm_slice}
-set macro_lefs [list [kit_macro_lef fakeram7_2048x39] $slice_dir/evm_slice.lef]
+# The banks' LEF is the flow's run-time copy (flow/views/bank_lef.tcl).
+set macro_lefs [list build/views/fakeram7_2048x39.lef $slice_dir/evm_slice.lef]
 set macro_liberty [dict create]
 foreach corner {ss ff tt} {
   dict set macro_liberty $corner [list [kit_macro_liberty fakeram7_2048x39] $slice_dir/evm_slice_$corner.lib]

@@ -138,18 +138,61 @@ proc instance_areas {} {
   return [list $cells $macros]
 }
 
-# The lower-left corner of the turned macro lands at x y. place_macro then puts the pins
-# on their layer's tracks, which may move the macro by part of a track pitch. Pins off
-# their tracks had no access for the router on the mirrored SRAMs.
+# The lower-left corner of the turned macro lands at x y, and then moves down or left by
+# less than a track pitch so that its pins sit on their tracks. Pins off their tracks had
+# no access for the router on the mirrored SRAMs.
 proc place_macro_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  lassign [track_offsets $inst] dx dy
+  $inst setLocation [expr {[dbu $x] - $dx}] [expr {[dbu $y] - $dy}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  set moved [expr {max(abs([$box xMin] - [dbu $x]), abs([$box yMin] - [dbu $y]))}]
-  if {$moved > [dbu 0.1]} {
+  if {[$box xMin] != [dbu $x] - $dx || [$box yMin] != [dbu $y] - $dy} {
     error "[$inst getName] landed at [microns [$box xMin]] [microns [$box yMin]], not at $x $y"
   }
   return [list [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# How far the first signal pin's centre lies above or right of the nearest track of its
+# layer, across the layer's direction, as place_macro snaps R0 and mirrored macros. A
+# turned macro's pins line up along the layer's direction and are reached by vias from
+# the layer above, so they also go onto that layer's tracks.
+proc track_offsets {inst} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set layers [list $layer]
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+      lappend layers [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    }
+    set box [$iterm getBBox]
+    set offsets {0 0}
+    foreach layer $layers {
+      set grid [$block findTrackGrid $layer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        lset offsets 1 [offset_above_track $centre [$grid getGridY]]
+      } else {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lset offsets 0 [offset_above_track $centre [$grid getGridX]]
+      }
+    }
+    return $offsets
+  }
+  return {0 0}
+}
+
+proc offset_above_track {coordinate tracks} {
+  set below [lindex $tracks 0]
+  foreach track $tracks {
+    if {$track > $coordinate} break
+    set below $track
+  }
+  return [expr {$coordinate - $below}]
 }
 
 # Stock tapcell leaves rows under about 14 um without taps. This adds one tap at each end

@@ -83,3 +83,41 @@ output_pct = [0, 40]
 module = "evm_generator"
 text = ["default: begin"]
 reason = "the sequencer state holds one of the five codes of state_t from reset on, and no transition leads to the three unused codes"
+
+# clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cleared_q", "u_reg_port.done_toggle_q", "u_reg_port.linked_q", "u_reg_port.request_toggle_q"]
+reason = "request, completion and link toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_address_q", "u_reg_port.held_wdata_q", "u_reg_port.held_write_q"]
+reason = "request fields held on reg_clk from the request toggle until the completion returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata_q"]
+to = ["u_reg_port.rdata_q"]
+reason = "read data held in the core domain from the completion toggle until the next request"
+
+# resets, released through their synchronizers in func
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_core_port_reset.u_sync.stage1_q", "u_reg_port.u_core_port_reset.u_sync.stage2_q", "u_reg_port.u_port_reset.u_sync.stage1_q", "u_reg_port.u_port_reset.u_sync.stage2_q"]
+modes = ["func"]
+reason = "register port reset, asserted at once and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through a two-stage synchronizer"
+
+# In test modes both resets reach the flops straight, so that the tester controls them.
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n", "rst_n"]
+modes = ["capture"]
+reason = "reset synchronizers are bypassed in test mode and the tester holds both resets static during capture"

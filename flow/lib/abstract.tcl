@@ -6,6 +6,7 @@ source [file join flow $::env(BLOCK) setup.tcl]
 source [file join $flow_root lib flow.tcl]
 start_session
 set view $::env(VIEW)
+set model_sdc constraints/$design.model.sdc
 
 read_db $build_dir/6_final.odb
 

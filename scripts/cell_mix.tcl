@@ -29,8 +29,8 @@ if {[file extension $source] eq ".odb"} {
 }
 
 # Hold buffers are the cells that repair_timing -hold inserts, which it names hold<N>.
-# Taps, fill and macros are left out of both figures, and a hierarchical level's blocks
-# count at their own level.
+# Cells without a signal pin (taps, end caps, fill) and macros are left out of both figures,
+# and a hierarchical level's blocks count at their own level.
 set cells 0
 set cell_area 0.0
 set hold_cells 0
@@ -39,7 +39,11 @@ set slvt_cells 0
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
+  set signals 0
+  foreach pin [$master getMTerms] {
+    incr signals [expr {[$pin getSigType] ni {POWER GROUND}}]
+  }
+  if {[$master isBlock] || $signals == 0} continue
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     stop "[$inst getName] has cell [$master getName] of no known threshold flavour"
   }

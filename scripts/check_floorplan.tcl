@@ -1,13 +1,31 @@
 # Floorplan and scan targets of one level: openroad -exit scripts/check_floorplan.tcl
-# BLOCK names the level and DB the database (default: its placed one).
+# BLOCK names the level and DB the database (default: its placed one). REPORT_DIR moves the
+# reports, and SLICE_CHAINS names the slice's traced chains for the top.
 
 source [file join flow $::env(BLOCK) setup.tcl]
 source [file join $flow_root lib flow.tcl]
 source [file join $flow_root lib scan.tcl]
 source [file join $flow_root lib pins.tcl]
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/3_place.odb"}]
-set placed [string match *3_place* [file tail $database]]
+if {[info exists ::env(REPORT_DIR)]} {
+  set report_dir $::env(REPORT_DIR)
+}
+file mkdir $report_dir
+if {![file exists $database]} {
+  puts "ERROR missing $database"
+  exit 2
+}
 read_db $database
+
+# A database is taken as placed, with chains to trace, once its scan flops are placed. The
+# floorplan's utilization is judged only before that, since repair and the tree add cells.
+set placed 0
+foreach inst [scan_flops] {
+  if {[$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -446,7 +464,8 @@ if {$placed} {
     # Chains of both levels are held to one balance: the top reads the slice's traced lengths.
     set all_counts $counts
     if {$design eq "evm_top"} {
-      set slice_report build/evm_slice/reports/check_chains.rpt
+      set slice_report [expr {[info exists ::env(SLICE_CHAINS)] ? $::env(SLICE_CHAINS) \
+        : "build/evm_slice/reports/check_chains.rpt"}]
       if {![file exists $slice_report]} {
         fail "no traced slice chains in $slice_report: check the slice first"
       } else {

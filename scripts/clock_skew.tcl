@@ -25,6 +25,7 @@ proc root_clock {clock} {
 # edge's own time, so the groups' shift clocks compare although they pulse in turn.
 set spread [dict create]
 set unclocked {}
+set ring {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
   set arrival [get_property $pin arrival_max_rise]
@@ -36,6 +37,14 @@ foreach pin [all_registers -clock_pins] {
   set latency [expr {$arrival - $edge}]
   set root [root_clock $clocks]
   set name [get_full_name $pin]
+
+  # The shift ring is clocked from the root ahead of the group gates and drives only their
+  # enables, so it exchanges no data with the registers behind them. It is left out of the
+  # spread and its latency is printed on its own.
+  if {[string match u_test_ctrl.ring_q* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend ring $latency
+    continue
+  }
   if {![dict exists $spread $root]} {
     dict set spread $root [list $latency $name $latency $name 0]
   }
@@ -61,6 +70,11 @@ set pass [expr {[llength $unclocked] == 0}]
 incr misses [expr {!$pass}]
 puts [format "%s registers without one clock %s %s: %d%s" [expr {$pass ? "PASS" : "FAIL"}] \
   $mode $corner [llength $unclocked] [expr {$pass ? "" : ", first [lindex $unclocked 0]"}]]
+
+if {[llength $ring]} {
+  puts [format "shift ring %s %s: %d flops at %.1f to %.1f ps, left out of the spread" $mode $corner \
+    [llength $ring] [tcl::mathfunc::min {*}$ring] [tcl::mathfunc::max {*}$ring]]
+}
 
 if {[dict size $spread] == 0} {
   stop "no clocked register in $mode at $corner"

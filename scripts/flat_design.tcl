@@ -1,8 +1,8 @@
 # Flat design of one level at one mode and corner, for flat_timing.tcl and clock_skew.tcl
 #
 # MODE and CORNER (SS or FF) are set by the caller, BLOCK defaults to evm_top. TOP_VIEWS and
-# SLICE_VIEWS are folders holding layout/final.v and parasitics/CORNER.spef of each level,
-# by default the sign-off runs' own under build/signoff.
+# SLICE_VIEWS are folders holding 6_final.v and 6_final.spef of each level, by default the
+# flow's own build/evm_top and build/evm_slice.
 
 proc stop {message} {
   puts "ERROR $message"
@@ -16,16 +16,13 @@ source [file join flow $level setup.tcl]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
-set report_base [file join [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}] \
-  [file rootname [file tail [info script]]] $level]
-file mkdir $report_base
 
 set views [dict create \
-  evm_slice [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/signoff/evm_slice"}] \
-  evm_top [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/signoff/evm_top"}]]
+  evm_slice [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/evm_slice"}] \
+  evm_top [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/evm_top"}]]
 set levels [expr {$level eq "evm_top" ? {evm_slice evm_top} : {evm_slice}}]
 foreach name $levels {
-  foreach file [list layout/final.v parasitics/$corner.spef] {
+  foreach file {6_final.v 6_final.spef} {
     if {![file exists [file join [dict get $views $name] $file]]} {
       stop "missing [file join [dict get $views $name] $file]"
     }
@@ -48,14 +45,15 @@ foreach file $liberty {
 
 # netlists, the slice's linked under every copy
 foreach name $levels {
-  read_verilog [file join [dict get $views $name] layout final.v]
+  read_verilog [file join [dict get $views $name] 6_final.v]
 }
 link_design $level
 
 # parasitics, each slice copy from the slice's own extraction
-set slice_spef [file join [dict get $views evm_slice] parasitics $corner.spef]
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+set slice_spef [file join [dict get $views evm_slice] 6_final.spef]
 if {$level eq "evm_top"} {
-  read_spef [file join [dict get $views evm_top] parasitics $corner.spef]
+  read_spef [file join [dict get $views evm_top] 6_final.spef]
   set copies [get_cells -quiet -filter "ref_name == evm_slice" *]
   if {[llength $copies] != 4} {
     stop "expected four evm_slice copies, found [llength $copies]"

@@ -1,7 +1,10 @@
 # Setup and hold of one mode and corner across the hierarchy
 # MODE=func CORNER=SS sta -no_init -exit scripts/flat_timing.tcl; scripts/flat_timing runs them all
 
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 source [file join [file dirname [info script]] flat_design.tcl]
+set report_base [file join $check_dir flat_timing $level]
+file mkdir $report_base
 set misses 0
 
 set pass [expr {$unannotated == 0 && $partial == 0}]
@@ -22,7 +25,7 @@ foreach {check side} {setup max hold min} {
   incr misses [expr {!$pass}]
   puts [format "%s %s %s %s: worst slack %.1f ps at %s" [expr {$pass ? "PASS" : "FAIL"}] \
     $check $mode $corner $slack $endpoint]
-  report_checks -path_delay $side -group_path_count 10 -digits 1 \
+  report_checks -path_delay $side -group_path_count 10 -sort_by_slack -digits 1 \
     > [file join $report_base ${mode}_${corner}_$check.rpt]
 }
 puts END

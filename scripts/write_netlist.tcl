@@ -3,11 +3,16 @@
 
 read_db $::env(DB)
 
-# taps, end caps and fill have no function
+# Cells are left out by their pins rather than their LEF class, since tie cells have a class
+# of their own (CORE TIELOW) and must stay. Taps, end caps and fill have no signal pin.
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE"} {
+  set signals 0
+  foreach pin [$master getMTerms] {
+    incr signals [expr {[$pin getSigType] ni {POWER GROUND}}]
+  }
+  if {$signals == 0} {
     lappend physical [$master getName]
   }
 }

@@ -1,23 +1,27 @@
 # Bad inputs that the project's own checks must reject, run from the project's root:
 #   make -f tests/cases/Makefile SLICE_DB=build/evm_slice/4_cts.odb
-# Each case passes when its check reports a miss (exit 1 and a FAIL line).
+# Each case passes when its check reports a miss (exit 1 and a FAIL line), and each
+# unreadable input when its check stops (exit 2 and an ERROR line).
 
 SHELL := bash
 SLICE_DB ?= build/evm_slice/6_final.odb
-SLICE_NETLIST ?= build/evm_slice/1_synth.v
+SLICE_NETLIST ?= build/evm_slice/6_final.v
 CHECK_DIR ?= build/checks
 export CHECK_DIR
 CASES := $(CHECK_DIR)/cases
 OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: all scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour
+.PHONY: all misses unreadable scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock \
+  skew_detour sram_moved
 
-all: scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour
+all: misses unreadable
 
-# $(call rejects,command)
+misses: scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour sram_moved
+
+# $(call rejects,command[,verdict pattern])
 define rejects
 	@code=0; $(1) > $(CASES)/$@.log 2>&1 || code=$$?; cat $(CASES)/$@.log; \
-	if [ $$code -eq 1 ] && grep -q '^FAIL ' $(CASES)/$@.log; then \
+	if [ $$code -eq 1 ] && grep -qE '$(or $(2),^FAIL )' $(CASES)/$@.log; then \
 	  echo "$@: rejected"; \
 	else \
 	  echo "$@: NOT rejected (exit $$code)"; exit 1; \
@@ -64,3 +68,48 @@ skew_detour:
 	BLOCK=evm_slice DB=$(CASES)/skew_detour.odb OUT=$(CASES)/views/skew_detour $(OPENROAD) \
 	  tests/cases/placed_views.tcl > $(CASES)/$@_views.log 2>&1 || { tail -5 $(CASES)/$@_views.log; exit 1; }
 	$(call rejects,BLOCK=evm_slice SLICE_VIEWS=$(CASES)/views/skew_detour MODES=func CORNERS=SS scripts/clock_skew)
+
+# floorplan
+# The reports go to the case folder, so the slice's traced chains that the top reads stay.
+sram_moved:
+	$(call edit,sram_moved.tcl,$(CASES)/sram_moved.odb)
+	$(call rejects,BLOCK=evm_slice DB=$(CASES)/sram_moved.odb REPORT_DIR=$(CASES)/sram_moved \
+	  $(OPENROAD) scripts/check_floorplan.tcl,^evm_slice .*: FAIL$$)
+
+# A check that cannot read its input must stop rather than pass.
+MISSING := $(CASES)/missing
+UNREADABLE := $(foreach check,scan_shift_sim four_state_sim flat_timing clock_skew cell_mix \
+  check_floorplan,unreadable_$(check))
+
+.PHONY: $(UNREADABLE)
+
+unreadable: $(UNREADABLE)
+
+# $(call stops,command)
+define stops
+	@mkdir -p $(CASES)
+	@code=0; $(1) > $(CASES)/$@.log 2>&1 || code=$$?; cat $(CASES)/$@.log; \
+	if [ $$code -eq 2 ] && grep -q '^ERROR ' $(CASES)/$@.log; then \
+	  echo "$@: stopped"; \
+	else \
+	  echo "$@: did NOT stop (exit $$code)"; exit 1; \
+	fi
+endef
+
+unreadable_scan_shift_sim:
+	$(call stops,scripts/scan_shift_sim evm_slice $(MISSING).odb)
+
+unreadable_four_state_sim:
+	$(call stops,scripts/four_state_sim evm_slice $(MISSING).v)
+
+unreadable_flat_timing:
+	$(call stops,BLOCK=evm_slice SLICE_VIEWS=$(MISSING) MODES=func CORNERS=SS scripts/flat_timing)
+
+unreadable_clock_skew:
+	$(call stops,BLOCK=evm_slice SLICE_VIEWS=$(MISSING) MODES=func CORNERS=SS scripts/clock_skew)
+
+unreadable_cell_mix:
+	$(call stops,BLOCK=evm_slice DB=$(MISSING).odb $(OPENROAD) scripts/cell_mix.tcl)
+
+unreadable_check_floorplan:
+	$(call stops,BLOCK=evm_slice DB=$(MISSING).odb REPORT_DIR=$(MISSING) $(OPENROAD) scripts/check_floorplan.tcl)

@@ -6,10 +6,18 @@ import re
 import sys
 
 text = open(sys.argv[1]).read()
-pattern = re.compile(r"(\\u_pipe\.resp_valid\$\S*\s*\(.*?\.D\()([^)]*)(\).*?\.QN\()([^)]*)(\))", re.S)
-match = pattern.search(text)
+
+# Netlists differ in pin order (synthesis writes D before QN, OpenROAD QN before D).
+instance = re.compile(r"\\u_pipe\.resp_valid\$\S*\s*\((.*?)\);", re.S)
+match = instance.search(text)
 if not match:
     sys.exit("no resp_valid register in " + sys.argv[1])
-text = text[:match.start()] + match[1] + match[4] + match[3] + match[4] + match[5] + text[match.end():]
+pins = match[1]
+output = re.search(r"\.QN\(\s*([^)]*?)\s*\)", pins)
+data = re.search(r"\.D\(\s*([^)]*?)\s*\)", pins)
+if not output or not data:
+    sys.exit("resp_valid register has no D or QN connection")
+pins = pins[:data.start()] + f".D({output[1]})" + pins[data.end():]
+text = text[:match.start(1)] + pins + text[match.end(1):]
 open(sys.argv[2], "w").write(text)
-print(f"D of resp_valid register now on its own QN ({match[4].strip()})")
+print(f"D of resp_valid register now on its own QN ({output[1]})")

@@ -185,15 +185,17 @@ handoff: $(SLICE)/6_final.gds $(TOP)/6_final.gds $(SLICE_VIEWS) $(TOP_VIEWS)
 	@ls -l $(HANDOFF)/*
 
 # whole sign-off of both levels from a clean checkout, both power runs, and the own checks
-SHIFT_POWER := -D power_test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+# The slice sees its group's clock, one clk pulse in five, while the bench's clk runs at
+# 909 ps, so its shift workload is judged in its func configuration, whose clock that is.
+SHIFT_POWER := -D power_test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 
 signoff: handoff
 	@status=0; \
 	$(SIGNOFF) signoff/evm_slice.toml || status=1; \
-	$(SIGNOFF) signoff/evm_slice.toml --only power,ir $(SHIFT_POWER) \
+	$(SIGNOFF) signoff/evm_slice.toml --only power,ir $(SHIFT_POWER) -D power_mode=func \
 	  --out $(BUILD)/signoff/evm_slice_shift_power || status=1; \
 	$(SIGNOFF) signoff/evm_top.toml || status=1; \
-	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) \
+	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
 	  --out $(BUILD)/signoff/evm_top_shift_power || status=1; \
 	scripts/own_checks || status=1; \
 	exit $$status

@@ -351,3 +351,12 @@ is 2.4% at peak, split as 1.9% at the top and 0.5% in a slice, since the
 two drops add. Peak is the sustained workload in ``func`` with retirements,
 and random data in ``shift``. For the drop, a 256x64 SRAM counts 3 mW and a
 2048x39 bank 5 mW at one access a cycle.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e510ae, after the first routed pass of both
+levels. Its last change registered the blacklist BIST compare, which the
+placed top had missed by 8.3 ps. A later RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO with its patch in
+``eco/``.

@@ -31,6 +31,24 @@ Runs
      - not routed
      - not run
      - 48,097 (365.0 x 131.8)
+   * - first route (:doc:`slice_route`)
+     - ``evm_slice``
+     - routed, whole sign-off
+     - +71.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,954 (79.5 x 87.5)
+   * - first route (:doc:`top_route`)
+     - ``evm_top``
+     - routed, whole sign-off
+     - -10.8 (func), -23.4 (capture)
+     - -10.8 (func), -107.7 (capture)
+     - -15.0 (func, FF), -146.9 (shift, FF)
+     - 0
+     - 0
+     - 48,097 (365.0 x 131.8)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report
@@ -58,11 +76,43 @@ the 10% balance. They are now 3 per slice and 11 at the top, 308 to 309 and
 Mutants
 -------
 
-The last full mutation run caught 23 of 30 mutants over all modules and passed
-the control-logic draw. Survivors: a fresh-value queue entry that only a burst
-of three queued values reaches, the insert-queue search for a pair still
-waiting to be written, the refill queue with several refills pending, bit 23
-of the feedback counter, the register port's reset bypass in test mode, a lost
-reset on a synchronizer stage, and the shift ring's hold value, which the RTL's
-untied scan outputs cannot show. Directed checks for the reachable ones are
-being added to the bench.
+The first full mutation run caught 23 of 30 mutants of the top's draw. Directed
+steps since then (a deep refill queue, register reads through shift, and
+selects and feedback to a record left invalid after a blacklist hit) bring
+both draws to 26 of 30, with 14 of 20 in the top's control logic and 17 of 20
+in the slice's. The survivors left need a full slice input queue, which the
+credit loop never allows, a 24-bit counter run to its top, a register
+port link one ``reg_clk`` cycle earlier, or a faulty SRAM for BIST to find.
+Coverage is 100% of lines and branches at both levels.
+
+Whole sign-off
+--------------
+
+Both levels were signed off whole on the routed databases of the same build
+(``signoff run signoff/evm_slice.toml --record``, then the top's). The slice
+gives SIGNOFF PASS with 27 checks. The top gives SIGNOFF OPEN with 25 checks
+passed and four open, each with its figures in ``signoff/pending``:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.010796 ns (at least 0), u_bank1.u_ram/rd_out[1] to u_top_bist.mismatch[1]$_SDFF_PN0_/D
+    fail hold/capture/FF: -0.090004 ns (at least 0), reg_addr[2] to u_reg_port.address_q[2]$_DFF_P_/D; 79 of 7422 endpoints miss
+    fail hold/shift/FF: -0.14692 ns (at least 0), scan_in[13] to u_slice0/scan_in[2]; 91 of 7432 endpoints miss
+    fail slew/func/TT: 76.746 ps (at most 60), u_dispatch.ev_kind[3]$_DFFE_PP_/CLK; 26 of 3563 pins over
+    fail port_skew/capture/SS/clk: 0.097458 ns (at most 0.04545), u_reg_port.address_q[6]$_DFF_P_/CLK
+    fail drop/VSS: 2.9737 % (at most 1.9), 20.8 mV at u_slice0 (45.792, 87.993)
+
+The misses have three causes that the next pass takes on. The register port's
+tree hangs on the test clock mux after the top's tree, so in capture and shift
+its flops are clocked about 100 ps late; it needs its own balanced branch. The
+flow times every shift group on one clock, so it never repairs hold at the
+slices' scan ports against the group clocks; the flow needs the shift SDC's
+group clocks for hold repair. The VSS drop sits under slice 0, where the
+nearest VSS bump column is 37 um away, and three VSS columns face four VDD
+ones. ``runs/signoff.csv`` holds the main figures of both runs, written by
+``signoff --record``.
+
+The project's own checks (``scripts/own_checks``) pass on the slice. On the top
+the scan flush, the four-state simulation, the cell mix and the floorplan and
+scan check pass, and flat timing and skew across the hierarchy miss, for the
+same register-port branch and the same func paths.

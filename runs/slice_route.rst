@@ -65,4 +65,4 @@ Result
 Final figures are from ``6_final_timing.rpt`` and ``6_final_ff_timing.rpt``,
 on parasitics extracted by OpenRCX with the kit's rules, and rest on the
 SRAMs' typical-only timing views, so they are estimates. The whole sign-off run
-of the slice that followed is recorded in :doc:`signoff_first`.
+of both levels that followed is recorded in :doc:`index`.

@@ -44,8 +44,10 @@ reason = "chains are stitched by placement after global placement"
 name = "fakeram7_2048x39"
 
 # Peak power is the sustained workload with retirements in func, on slice 0 where it stands.
-# The second power and drop run takes random data in shift:
-#   -D power_test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+# The second power and drop run takes random data in shift. The slice then sees one clk
+# pulse in five through its group gate while the bench's clk runs at 909 ps, so that run
+# is judged in the func configuration:
+#   -D power_test=shift -D power_mode=func -D power_from=shift_start_ns -D power_to=shift_end_ns
 [vars]
 power_test = "workload"
 power_mode = "func"

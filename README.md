@@ -7,41 +7,68 @@ values into a 4,096-entry blacklist and refills them from a hash. It is built
 in ASAP7 at 1.1 GHz as one top level (`evm_top`) and one hardened partition
 (`evm_slice`) placed four times, with 18 SRAMs and staggered-shift scan.
 
+![Routed evm_top, signal metal M2 to M7](runs/pictures/evm_top.png)
+
 The specification is `doc/interface.rst`, the plan with its floorplan and
-clocking is `doc/plan.rst`, and the review table is `doc/design_review.rst`.
+clocking is `doc/plan.rst`, the review table is `doc/design_review.rst`, and
+the chains and BIST are described in `doc/test.rst`.
 
 ## Status
 
-Both levels are placed on the designed floorplan. Clock trees, routing, GDS
-and the whole sign-off are not done yet, so nothing is signed off. The misses
-stand in `signoff/pending`. No layout picture is committed yet, since no level
-is routed.
+Both levels are routed to GDS, and `signoff` has run whole on both. The slice
+is signed off (SIGNOFF PASS). The top is not: its first routed pass misses a
+few timing paths, clock-pin slew, port skew in capture, 14 slew limits and
+the VSS drop, and the project's own flat timing and skew checks. Every miss
+stands in `signoff/pending` with its figure, and `runs/` records the runs.
 
-| Target | Measured | Run |
-|---|---|---|
-| One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | bench `workload` |
-| Select within 10 cycles | 9 at most, 8 uncontended at even C | bench `workload`, `latency` |
-| 1.1 GHz at SS | placed, ideal clocks: slice +110.9 ps, top -8.3 ps (estimate) | `runs/index.rst` |
-| Slice utilization 53% | 52.8% | flow floorplan report |
-| Top channels at most 12 um | 12 um between slices, spine 11.8 um | `scripts/check_floorplan.tcl` |
-| 4:1 strip | 2.8:1 (365.0 x 131.8 um), listed as a miss | `runs/index.rst` |
-| At most 24 chains, balanced within 10% | 23 chains of 308 to 322 flops | flow scan report |
-| Cells, 24,000 a slice and 16,000 at the top | 6,088 and 21,794 | first synthesis |
-| Hold, IR drop, skew, SLVT and hold-buffer shares | not measured yet | |
+RTL freeze is declared at commit 6e510ae: the RTL has not changed since, and
+a later RTL change needs a reason from a report, a review or a failing test.
 
-Figures come from the flow's placed reports and the sign-off bench run at
-commit of this README.
+| Target | Slice | Top | Run |
+|---|---|---|---|
+| Setup at SS, 909 ps | +71.0 ps | -10.8 ps func, -23.4 ps capture | sign-off `slack` |
+| Hold at FF | +8.0 ps | -15.0 ps func, -90.0 ps capture, -146.9 ps shift | sign-off `slack` |
+| One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
+| Select within 10 cycles | 9 at most, 8 uncontended at even C | | bench `workload`, `latency` |
+| Skew across the hierarchy, 100 ps | 27.4 ps | 102.6 ps func, 186.1 ps capture (SS) | `scripts/clock_skew` |
+| Static drop at peak, 0.5% slice, 1.9% top | 0.35% | 2.97% VSS, VDD passes | sign-off `ir` |
+| Hold buffers under 8% of cell area | 2.09% | 0.61% | `scripts/cell_mix.tcl` |
+| SLVT at most 25% of cells | 0.00% | 0.82% | `scripts/cell_mix.tcl` |
+| Slice utilization 53% | 53.9% (cells, taps and SRAMs) | | sign-off `placement` |
+| Top channels at most 12 um | | 11.66 um between slices, spine 11.8 um | `scripts/check_floorplan.tcl` |
+| 4:1 strip | | 2.8:1 (365.0 x 131.8 um), a listed miss | `signoff/pending` |
+| At most 24 chains, within 10% | 3 of 308 to 309 | 11 of 322; 23 in all | `scripts/scan_shift_sim` |
+| 0011 flush through every chain | 3 of 3 | 23 of 23 | `scripts/scan_shift_sim` |
+| BIST on the final netlist | passes | passes | sign-off `gatesim` |
+| Mutants, 26 of 30 | 26 of 30 | 26 of 30, control 14 of 20 | sign-off `mutants` |
+| Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
+
+Outlines: the slice is 79.488 x 87.48 um (6,953.6 um2) and the top 365.04 x
+131.76 um (48,097.7 um2). The slice has 6,083 cells from synthesis and the top
+21,073 of its own. Figures come from the sign-off runs and `scripts/own_checks`
+on the databases built from commit df4e07b; timing and power that rest on the
+SRAMs' typical-only views are estimates.
+
+The banks' LEF is a run-time copy of the kit's (`flow/views/bank_lef.tcl`):
+turned east-west, the kit's view gives the banks' pins no access point, so the
+copy moves the M4 obstruction and the supply bars off the pin edge, and the
+floorplan blocks M4 there again but for a window at each pin.
+`runs/top_route.rst` gives the trials.
 
 ## Use
 
 Tools needed: `signoff` (the project's sign-off command), Yosys with
-`read_slang`, OpenROAD, Verilator and Icarus Verilog, with the ASAP7 platform
-in `$FLOW_HOME/platforms/asap7`.
+`read_slang`, OpenROAD, KLayout, Verilator and Icarus Verilog, with the ASAP7
+platform in `$FLOW_HOME/platforms/asap7`.
 
-- `make test` is the test command: the bench with mutants, the slice through
-  global placement with its gate, the early sign-off of both levels and the
-  floorplan and scan checks. `.ci/run` runs it.
-- `make slice`, `make top` run the flow through placement.
-- `scripts/` holds the project's own checks (scan shift simulation, four-state
-  simulation, cell mix, flat timing and skew). They run only on a routed
-  design, which does not exist yet.
+- `make test` is the test command: the bench with mutants and coverage at both
+  levels, the slice through global placement with its gate, the early
+  sign-off of both levels and the floorplan and scan checks. `.ci/run` runs it.
+- `make slice`, `make top` build each level to GDS; `make handoff` writes
+  GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode to
+  `build/handoff/`.
+- `make signoff` rebuilds both levels from a clean checkout, runs `signoff`
+  whole on each, the shift power and drop run of each, and
+  `scripts/own_checks` (scan flush, four-state simulation, flat timing, skew
+  across the hierarchy, cell mix, floorplan and scan targets).

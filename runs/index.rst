@@ -109,7 +109,16 @@ flow times every shift group on one clock, so it never repairs hold at the
 slices' scan ports against the group clocks; the flow needs the shift SDC's
 group clocks for hold repair. The VSS drop sits under slice 0, where the
 nearest VSS bump column is 37 um away, and three VSS columns face four VDD
-ones. ``runs/signoff.csv`` holds the main figures of both runs, written by
+ones.
+
+The second power and drop run takes the bench's random shift data
+(``make signoff`` runs it with ``-D power_test=shift``). The slice draws 16.2
+mW in it against 29.0 mW in the sustained workload, with 0.21% drop against
+0.35%; it is judged in its func configuration, because it sees one clk pulse
+in five through its group gate while the bench's clk runs at 909 ps. The top
+draws 132.4 mW against 143.4 mW and drops 2.93% on VSS against 2.97%. Note
+that the top counts each slice at its own func run's 28.95 mW in both runs,
+so its shift figures are high. ``runs/signoff.csv`` holds the main figures of both runs, written by
 ``signoff --record``.
 
 The project's own checks (``scripts/own_checks``) pass on the slice. On the top

@@ -31,7 +31,7 @@ a later RTL change needs a reason from a report, a review or a failing test.
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
 | Select within 10 cycles | 9 at most, 8 uncontended at even C | | bench `workload`, `latency` |
 | Skew across the hierarchy, 100 ps | 27.4 ps | 102.6 ps func, 186.1 ps capture (SS) | `scripts/clock_skew` |
-| Static drop at peak, 0.5% slice, 1.9% top | 0.35% | 2.97% VSS, VDD passes | sign-off `ir` |
+| Static drop at peak, 0.5% slice, 1.9% top | 0.35% func, 0.21% shift | 2.97% func, 2.93% shift on VSS; VDD passes | sign-off `ir`, both power runs |
 | Hold buffers under 8% of cell area | 2.09% | 0.61% | `scripts/cell_mix.tcl` |
 | SLVT at most 25% of cells | 0.00% | 0.82% | `scripts/cell_mix.tcl` |
 | Slice utilization 53% | 53.9% (cells, taps and SRAMs) | | sign-off `placement` |

@@ -125,3 +125,10 @@ The project's own checks (``scripts/own_checks``) pass on the slice. On the top
 the scan flush, the four-state simulation, the cell mix and the floorplan and
 scan check pass, and flat timing and skew across the hierarchy miss, for the
 same register-port branch and the same func paths.
+
+Clean checkout
+--------------
+
+``.ci/run`` on a fresh clone of commit 0bc47af passed in 16 minutes (68 CPU
+minutes) and rebuilt the slice's final database, its timing views and the
+top's placed database bit for bit equal to those signed off above.

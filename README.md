@@ -47,7 +47,7 @@ a later RTL change needs a reason from a report, a review or a failing test.
 Outlines: the slice is 79.488 x 87.48 um (6,953.6 um2) and the top 365.04 x
 131.76 um (48,097.7 um2). The slice has 6,083 cells from synthesis and the top
 21,073 of its own. Figures come from the sign-off runs and `scripts/own_checks`
-on the databases built from commit df4e07b; timing and power that rest on the
+on the databases that the flow of commit 0bc47af builds; timing and power that rest on the
 SRAMs' typical-only views are estimates.
 
 The banks' LEF is a run-time copy of the kit's (`flow/views/bank_lef.tcl`):

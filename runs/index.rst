@@ -129,6 +129,6 @@ same register-port branch and the same func paths.
 Clean checkout
 --------------
 
-``.ci/run`` on a fresh clone of commit 0bc47af passed in 16 minutes (68 CPU
+``.ci/run`` on a fresh clone of commit 0b49936 passed in 16 minutes (68 CPU
 minutes) and rebuilt the slice's final database, its timing views and the
 top's placed database bit for bit equal to those signed off above.

@@ -188,29 +188,40 @@ floorplan reports of the same run, ``2_floorplan.rpt`` at each level.
      - (840 + 2,809) / 0.53
      - 6,885 um2
    * - Slice height
-     - two SRAMs stacked (84.0 um) and a free row at each edge
-     - 87.48 um
+     - chosen so that the top comes out 4:1 (below), 254 rows of 0.27 um
+       with the SRAM row flush with the core's north edge
+     - 68.58 um
    * - Slice width
-     - 6,885 um2 over the 86.94 um core height, rounded up to 0.432 um
-     - 79.488 um
+     - 6,885 um2 over the 68.04 um core height, rounded up to 0.432 um
+     - 101.52 um
+   * - Slice outline
+     - 101.52 x 68.58 um, standard cells and SRAMs at 52.9% of the core
+     - 6,962 um2
    * - Channels
      - the largest multiple of 0.432 um (site and M5 track) under 12 um
      - 11.664 um
    * - Top width
      - four slices, three channels, two 6.048 um edge margins
-     - 365.04 um
+     - 453.168 um
    * - Top height
      - 11.88 um of rows, a bank's depth (20.33 um), the 11.8 um spine, a
        slice and its edge row
-     - 131.76 um
+     - 112.86 um
+   * - Top aspect
+     - 453.168 / 112.86
+     - 4.02
    * - Band centre
-     - 365.04 - 2 x 6.048 - 2 x 166.6 (bank length)
-     - 19.74 um
+     - 453.168 - 2 x 6.048 - 2 x 166.6 (bank length)
+     - 107.87 um
 
-The slices came out at a quarter of their estimated size, so with channels
-held to 12 um the strip is 2.8:1 rather than 4:1. Widening the channels to
-reach 4:1 would break the 12 um channel limit, and adding logic to reach a
-size is not allowed, so the aspect stays a listed miss.
+The slice's area is fixed by its cells and utilization, but its aspect is
+free, and the top's aspect follows from it. With the margins above, the top
+is 4 x slice width + 47.088 um wide and slice height + 44.28 um high, so a
+4:1 top needs a slice width of about its height + 32.5 um. Together with
+the slice core of 6,885 um2 this gives a slice core about 68 um high, and we
+take 68.04 um (252 rows) plus a free row at each edge. The top then comes out
+at 453.2 x 112.9 um, 4.02:1, or 51,145 um2. A height of 68.58 um still holds
+a 42 um SRAM row with about 24 um of logic rows below it.
 
 The chain plan starts from the flop counts of the same run: 926 scan flops a
 slice and 3,540 at the top, 7,244 in all, which at most 24 chains spread at
@@ -335,28 +346,67 @@ register port logic at the west end.
     west: reg port  [ bank 0 ]  dispatch/generator  [ bank 1 ]
     and scan        south: feedback port, clk and rst_n at the centre
 
-A slice holds its SRAMs in two columns of two, flush with its west and east
-edges. The west column is mirrored so that every SRAM's pins face the
-datapath in the middle. All signal pins are on the south edge on M5, facing
-the spine. Signals reach M6 in a slice and M7 at the top.
+A slice holds its four SRAMs in one row along its north edge. The fakeram
+pins are all on one 42 um edge of the macro, so the SRAMs stand in two
+facing pairs: SRAM 0 is mirrored at the west edge and SRAM 1 faces it across
+a 17.3 um gap, and SRAMs 2 and 3 repeat the pair to the east, with SRAMs 1
+and 2 back to back at the centre. Each gap holds the read data, write data
+and address logic of the two SRAMs whose pins face it, and the rest of the
+pipeline, the pick and the BIST fill the 24 um of rows below the SRAMs. Every
+signal pin is on the south edge on M5, facing the spine. Signals reach M6 in
+a slice and M7 at the top.
+
+.. code-block:: text
+
+    +-------+------+-------+-------+------+-------+
+    | SRAM0 | gap  | SRAM1 | SRAM2 | gap  | SRAM3 |  42.0 um
+    |  (MY) |17.3um|  (R0) |  (MY) |17.3um|  (R0) |
+    +-------+------+-------+-------+------+-------+
+    |   queue, forward and update, pick, BIST     |  24 um of rows
+    +---------------------------------------------+
+     south: every signal pin on M5
+
+The wider band leaves 108 um between the banks at the top, and the top's own
+logic is placed there from its data flow. The dispatcher takes the select
+port from the north, down the channel between slices 1 and 2, and the
+feedback port from the south centre, and it drives all four slices over the
+spine, so it sits at the centre of the band under the spine. The generator
+reads both banks, whose read data ends face the centre, and hands its
+checked value to the spine register, so it sits between the banks on either
+side of the dispatcher. The blacklist BIST compares both banks' read data and
+sits with the generator. The clock gates and the phase ring are at the
+south centre, next to ``clk``, and the register port and register file are
+at the west end under bank 0, next to their pins on the west edge. The flow
+places all of them by connectivity in that region and holds the register
+port to the west end by a placement region, since its few wires to the
+centre would not pull it there alone.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A slice has M1 and M2 rails and M5 and M6 straps, and its power pins are the
-M6 straps. The top adds M7 straps over the whole die, then M8 and M9.
-Package bumps at 50 um pitch sit in columns that alternate VDD and VSS and
-feed M9 under each column. The limit of 3% static drop at 1.25 times peak
-is 2.4% at peak, split as 1.9% at the top and 0.5% in a slice, since the
-two drops add. Peak is the sustained workload in ``func`` with retirements,
-and random data in ``shift``. For the drop, a 256x64 SRAM counts 3 mW and a
-2048x39 bank 5 mW at one access a cycle.
+M6 straps. The top adds M7 straps over the whole die, then M8 across and M9
+under the bumps. Package bumps stand at 50 um pitch in two rows of eight
+columns, and the columns alternate VDD and VSS. With eight columns centred
+on the die, each slice has one VDD and one VSS column over it (slice 0 at x
+51.6 and 101.6 um, slice 3 at 351.6 and 401.6 um), so both nets have equal
+sources near every slice. An odd count would give one net an extra column
+and leave the other net's nearest bump 50 um from an end slice. Each bump's
+16 um pad feeds two M9 straps under it.
+
+The limit of 3% static drop at 1.25 times peak is 2.4% at peak, split as
+1.9% at the top and 0.5% in a slice, since the two drops add. Peak is the
+sustained workload in ``func`` with retirements, and random data in
+``shift``. For the drop, a 256x64 SRAM counts 3 mW and a 2048x39 bank 5 mW
+at one access a cycle.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 6e510ae, after the first routed pass of both
 levels. Its last change registered the blacklist BIST compare, which the
-placed top had missed by 8.3 ps. A later RTL change needs a reason from a
-report, a review or a failing test, and is made as an ECO with its patch in
-``eco/``.
+placed top had missed by 8.3 ps. During closure an RTL change needs a reason
+from a report, a review or a failing test. It goes into ``rtl/`` with that
+reason in its commit and in the run record. Patches in ``eco/`` are only for
+a change asked for as an ECO on a released design, which ``make`` applies to
+a copy of the frozen sources.

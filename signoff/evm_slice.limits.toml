@@ -30,3 +30,10 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the frozen netlist's cells, taps and SRAMs at 53% utilization,
+# within two points either way
+[[goal]]
+figure = "die_area_um2"
+min = 6800
+max = 7350

@@ -85,3 +85,9 @@ min = 995
 [[goal]]
 figure = "bench_select_latency_cycles"
 max = 10
+
+# outline at RTL freeze: four slices at 53% utilization in a 4:1 strip, with channels of
+# at most 12 um, about 452 x 113 um
+[[goal]]
+figure = "die_area_um2"
+max = 53000

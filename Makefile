@@ -92,7 +92,7 @@ $(BUILD)/%/3_1_global.odb: $(BUILD)/%/stamps/3_1_global
 	$(call run,$*,3_1_global,$(OPENROAD) flow/lib/global_place.tcl)
 
 # The top is placed and timed with the slice's views.
-$(TOP)/stamps/3_1_global $(TOP)/stamps/3_place $(TOP)/stamps/4_cts: $(SLICE_VIEWS)
+$(TOP)/stamps/3_1_global $(TOP)/stamps/3_place $(TOP)/stamps/4_cts $(TOP)/stamps/4_modes: $(SLICE_VIEWS)
 
 # repair, detailed placement and the placed timing report
 $(BUILD)/%/stamps/3_place: flow/lib/place.tcl flow/%/setup.tcl $(LIB_TCL) \
@@ -110,23 +110,47 @@ $(BUILD)/%/stamps/4_cts: flow/%/clock.tcl flow/%/setup.tcl $(LIB_TCL) constraint
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/4_cts
 	$(call run,$*,4_cts,$(OPENROAD) flow/$*/clock.tcl)
 
+# hold in the test modes, each with its own SDC, then setup and hold again on the flow's
+MODE_SDC = constraints/$(1).flow.sdc constraints/$(1).shift.sdc constraints/$(1).capture.sdc \
+  constraints/$(1).func.sdc $(PACKAGE)
+
+$(BUILD)/%/stamps/4_modes: flow/lib/modes.tcl flow/%/setup.tcl $(LIB_TCL) $$(call MODE_SDC,$$*) \
+    $(BUILD)/%/4_cts.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/4_modes.odb: $(BUILD)/%/stamps/4_modes
+	$(call run,$*,4_modes_shift,MODE=shift FROM=4_cts TO=4_modes_shift $(OPENROAD) flow/lib/modes.tcl)
+	$(call run,$*,4_modes_capture,MODE=capture FROM=4_modes_shift TO=4_modes_capture $(OPENROAD) flow/lib/modes.tcl)
+	$(call run,$*,4_modes,MODE=flow FROM=4_modes_capture TO=4_modes $(OPENROAD) flow/lib/modes.tcl)
+
 # global and detailed route
 $(BUILD)/%/stamps/5_route: flow/lib/route.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \
-    $(BUILD)/%/4_cts.odb FORCE
+    $(BUILD)/%/4_modes.odb FORCE
 	$(stamp)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/5_route
 	$(call run,$*,5_route,$(OPENROAD) flow/lib/route.tcl)
 
+# ECO on the routed database: hold in each test mode, then slew, hold and setup in func,
+# each on the wires as routed
+$(BUILD)/%/stamps/5_eco: flow/lib/eco.tcl flow/%/setup.tcl $(LIB_TCL) $$(call MODE_SDC,$$*) \
+    $(BUILD)/%/5_route.odb FORCE
+	$(stamp)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/5_eco
+	$(call run,$*,5_eco_shift,MODE=shift FROM=5_route TO=5_eco_shift $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,$*,5_eco_capture,MODE=capture FROM=5_eco_shift TO=5_eco_capture $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,$*,5_eco,MODE=func FROM=5_eco_capture TO=5_eco $(OPENROAD) flow/lib/eco.tcl)
+
 # final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/6_final: flow/lib/final.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \
-    $(BUILD)/%/5_route.odb FORCE
+    $(BUILD)/%/5_eco.odb FORCE
 	$(stamp)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/6_final
 	$(call run,$*,6_final,$(OPENROAD) flow/lib/final.tcl)
 
-$(TOP)/stamps/5_route $(TOP)/stamps/6_final: $(SLICE_VIEWS)
+$(TOP)/stamps/5_route $(TOP)/stamps/5_eco $(TOP)/stamps/6_final: $(SLICE_VIEWS)
 
 # GDS
 # The DEF is streamed with the kit's cell layouts, and the top takes the slice's own GDS.
@@ -223,9 +247,9 @@ clean:
 
 FORCE:
 
-.PRECIOUS: $(BUILD)/%/stamps/1_synth $(BUILD)/%/stamps/2_floorplan $(BUILD)/%/stamps/3_1_global \
-  $(BUILD)/%/stamps/3_place $(BUILD)/%/stamps/4_cts $(BUILD)/%/stamps/5_route \
-  $(BUILD)/%/stamps/6_final $(BUILD)/%.odb $(BUILD)/%.v
+# Every stage's database and stamp is kept, intermediate or not, so that a later run
+# restarts from the stage that changed.
+.SECONDARY:
 
 # the README's test command: bench with mutants and coverage, the slice through global placement,
 # the early sign-off of both levels, and the floorplan and scan targets

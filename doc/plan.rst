@@ -195,7 +195,7 @@ floorplan reports of the same run, ``2_floorplan.rpt`` at each level.
      - 6,885 um2 over the 68.04 um core height, rounded up to 0.432 um
      - 101.52 um
    * - Slice outline
-     - 101.52 x 68.58 um, standard cells and SRAMs at 52.9% of the core
+     - 101.52 x 68.58 um, standard cells and SRAMs at 52.8% of the core
      - 6,962 um2
    * - Channels
      - the largest multiple of 0.432 um (site and M5 track) under 12 um
@@ -213,6 +213,10 @@ floorplan reports of the same run, ``2_floorplan.rpt`` at each level.
    * - Band centre
      - 453.168 - 2 x 6.048 - 2 x 166.6 (bank length)
      - 107.87 um
+   * - Top logic
+     - 3,540 flops and their logic, about 3,240 um2 as placed in the first
+       layout, in the band centre, the band rows and the spine
+     - 16,500 um2 free of macros, about 20% used
 
 The slice's area is fixed by its cells and utilization, but its aspect is
 free, and the top's aspect follows from it. With the margins above, the top
@@ -303,7 +307,8 @@ budgets 50% of the period on its ports, which leaves the top's side of the
 hop the other half for its register's clock-to-output, the spine wire and
 its repeaters. Port budgets at the top are the specification's (select 360
 ps in and 400 out, feedback 410 in and 400 out, register port 4 ns, scan 40%
-of the shift period), with setup uncertainty of 30 ps, hold uncertainty of
+of the shift period), and they count from the mean clock arrival at the
+registers, so the top's insertion delay does not come out of them, with setup uncertainty of 30 ps, hold uncertainty of
 8 ps and 5% derates, 10% on the SRAMs, whose Liberty is a typical-only view.
 Figures that rest on the SRAMs' timing are therefore estimates.
 
@@ -328,10 +333,11 @@ Floorplan
 
 The top is a 4:1 strip between the transmit scheduler to the north and the
 receive pipeline to the south. The four slices stand in a row along the
-north edge, 12 um apart. Below them runs the spine channel, 12 um, which
+north edge, one channel apart. Below them runs the spine channel, which
 carries every slice's event, fresh-value, response, notice and credit wires.
-Below the spine lies the band: a blacklist bank high (20.33 um, the
-2048x39 lying east-west) plus 12 um of rows. Both banks lie at the band's
+Below the spine lies the band: a blacklist bank high (the 2048x39 lying
+east-west) plus a channel's width of rows. The widths are those of the
+table in the sizes and margins. Both banks lie at the band's
 two ends against the spine, with their pins facing it. The dispatcher, the
 generator and the clock gates sit between them at the centre, and the
 register port logic at the west end.
@@ -342,7 +348,7 @@ register port logic at the west end.
     +--------+  +--------+  +--------+  +--------+
     | slice0 |  | slice1 |  | slice2 |  | slice3 |
     +--------+  +--------+  +--------+  +--------+
-    ======================= spine (12 um) =======================
+    ============================ spine ============================
     west: reg port  [ bank 0 ]  dispatch/generator  [ bank 1 ]
     and scan        south: feedback port, clk and rst_n at the centre
 
@@ -377,9 +383,8 @@ side of the dispatcher. The blacklist BIST compares both banks' read data and
 sits with the generator. The clock gates and the phase ring are at the
 south centre, next to ``clk``, and the register port and register file are
 at the west end under bank 0, next to their pins on the west edge. The flow
-places all of them by connectivity in that region and holds the register
-port to the west end by a placement region, since its few wires to the
-centre would not pull it there alone.
+places all of them by connectivity, and the register port's pins on the
+west edge hold it at the west end.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -239,32 +239,31 @@ if {$design eq "evm_slice"} {
   if {[llength $srams] != 4} {
     fail "[llength $srams] SRAMs, wanted 4"
   }
-  foreach inst $srams {
+  # one row along the north edge in facing pairs, west to east
+  set core_top [microns [$core yMax]]
+  set row [lsort -real -index 0 [lmap inst $srams {list [lindex [box_um [$inst getBBox]] 0] $inst}]]
+  foreach item $row wanted {MY R0 MY R0} facing {right left right left} {
+    set inst [lindex $item 1]
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-    set orientation [$inst getOrient]
-    if {[near $x1 0]} {
-      set column west
-      set facing right
-      set wanted MY
-    } elseif {[near $x2 $width]} {
-      set column east
-      set facing left
-      set wanted R0
-    } else {
-      fail "[$inst getName] is flush with neither the west nor the east edge"
-      continue
+    if {$y2 > $core_top + 0.001 || $core_top - $y2 > 0.048} {
+      fail "[$inst getName] is not flush with the core's north edge (top at [format %.3f $y2] um)"
     }
-    if {$orientation ne $wanted} {
-      fail "[$inst getName] in the $column column is $orientation, wanted $wanted"
+    if {[$inst getOrient] ne $wanted} {
+      fail "[$inst getName] is [$inst getOrient], wanted $wanted"
     }
     if {[macro_pin_side $inst] ne $facing} {
       fail "[$inst getName] has its pins on the [macro_pin_side $inst] side, wanted $facing"
     }
   }
+  if {![near [lindex [box_um [[lindex $row 0 1] getBBox]] 0] 0]} {
+    fail "the westmost SRAM is not flush with the west edge"
+  }
+  if {![near [lindex [box_um [[lindex $row end 1] getBBox]] 2] $width]} {
+    fail "the eastmost SRAM is not flush with the east edge"
+  }
 
-  # pins between the SRAM columns, all on the south edge
-  set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
-  check_pins [list [list * bottom $pin_layer $sram_width [expr {$width - $sram_width}]]]
+  # every signal pin on the south edge
+  check_pins [list [list * bottom $pin_layer 0 $width]]
 
   # utilization of the floorplan: synthesized cells and macros over the core
   if {!$placed} {
@@ -279,6 +278,14 @@ if {$design eq "evm_slice"} {
 } else {
   set die_um [box_um $die]
   lassign $die_um dx1 dy1 dx2 dy2
+
+  # a 4:1 strip, within 5%
+  set aspect [expr {($dx2 - $dx1) / ($dy2 - $dy1)}]
+  note [format "outline %.3f x %.3f um, aspect %.2f" [expr {$dx2 - $dx1}] [expr {$dy2 - $dy1}] $aspect]
+  if {$aspect < 3.8 || $aspect > 4.2} {
+    fail [format "aspect %.2f:1, wanted 3.8 to 4.2" $aspect]
+  }
+
   set slices [macros_of evm_slice]
   set banks [macros_of fakeram7_2048x39]
   if {[llength $slices] != 4 || [llength $banks] != 2} {

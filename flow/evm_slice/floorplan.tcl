@@ -18,7 +18,7 @@ set swapped [swap_scan_flops scan_en $scan_exclude]
 
 # outline
 # The core takes the synthesized cells, scan flops included, and the SRAMs at the
-# target utilization. The height holds a column of two SRAMs, and the width follows.
+# target utilization. The height is set for the top's aspect, and the width follows.
 # One row is left free at the south and north edges, where the rails would lie on the
 # die boundary and get no vias.
 lassign [instance_areas] cell_area macro_area
@@ -28,7 +28,7 @@ set sram_height [microns [[$sram getMaster] getHeight]]
 set core_height [expr {$die_height - 2 * $row_margin}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set die_width [snap [expr {$core_area / $core_height}] 0.432]
-set minimum_width [snap [expr {2 * $sram_width + 20}] 0.432]
+set minimum_width [snap [expr {4 * $sram_width + 20}] 0.432]
 if {$die_width < $minimum_width} {
   set die_width $minimum_width
 }
@@ -40,18 +40,19 @@ initialize_floorplan -site asap7sc7p5t \
 source [kit_file openRoad make_tracks.tcl]
 
 # SRAMs
-# Two columns of two, flush with the west and east edges and the top of the core. The fakeram
-# pins are all on the macro's west edge, so the west column is mirrored to face the middle.
+# One row along the north edge in two facing pairs. The fakeram pins are all on the
+# macro's west edge, so SRAMs 0 and 2 are mirrored: SRAM 0 at the west edge faces SRAM 1
+# across the west gap, SRAMs 1 and 2 stand back to back at the centre, and SRAM 2 faces
+# SRAM 3 at the east edge across the east gap.
+# The row's bottom is rounded down to the M4 pitch, so that place_macro_at leaves the pins
+# on their tracks without pushing the row past the core.
 set srams [macro_instances]
-# The bottom is rounded down to the M4 pitch, so that place_macro leaves the pins on their
-# tracks without pushing the column past the core.
-# The two SRAMs of a column stand a few M4 pitches apart, since a wire to the upper one's
-# lowest pin breaks M4 spacing to the lower one's obstruction when they abut.
-set sram_gap 0.48
-set column_bottom [snap [expr {$core_top - 2 * $sram_height - $sram_gap}] 0.048 down]
-set east_x [expr {$die_width - $sram_width}]
-foreach inst $srams x [list 0 0 $east_x $east_x] orientation {MY MY R0 R0} level {1 0 1 0} {
-  place_macro_at $inst $x [expr {$column_bottom + $level * ($sram_height + $sram_gap)}] $orientation
+set row_bottom [snap [expr {$core_top - $sram_height}] 0.048 down]
+set centre_x [expr {$die_width / 2}]
+set sram_x [list 0 [expr {$centre_x - $sram_width - $sram_centre_gap / 2}] \
+  [expr {$centre_x + $sram_centre_gap / 2}] [expr {$die_width - $sram_width}]]
+foreach inst $srams x $sram_x orientation {MY R0 MY R0} {
+  place_macro_at $inst $x $row_bottom $orientation
 }
 
 # rows and taps
@@ -104,7 +105,7 @@ foreach inst [macro_instances] {
 }
 
 # pins
-# Every signal pin is on the south edge between the SRAM columns, in spine order:
+# Every signal pin is on the south edge, in spine order:
 # test and configuration inputs, the event port, clock and reset, then the outputs.
 set pin_order {
   test_mode scan_en scan_in* cfg_* bist_start
@@ -114,7 +115,7 @@ set pin_order {
   ret_valid ret_retired ret_refill ret_invalid ret_row* ret_slot* ret_stamp* ret_value*
   bist_busy bist_pass* scan_out*
 }
-set pin_span [list [expr {$sram_width + $macro_keepout}] [expr {$east_x - $macro_keepout}]]
+set pin_span [list 2.0 [expr {$die_width - 2.0}]]
 place_edge_pins [ordered_ports $pin_order] bottom $pin_layer $pin_span
 
 set report "outline $die_width x $die_height um, core $die_width x $core_height um\n"

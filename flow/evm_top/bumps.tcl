@@ -1,5 +1,7 @@
 # Package bumps of evm_top as sign-off power sources: tclsh flow/evm_top/bumps.tcl WIDTH HEIGHT
 # Bumps stand at a 50 um pitch in columns that alternate VDD and VSS, centred on the die.
+# The column count is even, so both nets have as many columns and every slice has one of
+# each over it.
 # Each 16 um pad feeds the two M9 straps under it, and its sources are the straps' centre
 # lines at the pad's lower edge, centre and upper edge.
 
@@ -9,6 +11,7 @@ set pad 16.0
 set strap_offset 4.0
 
 set columns [expr {int(($width - $pad) / $pitch) + 1}]
+set columns [expr {$columns - $columns % 2}]
 set rows [expr {int(($height - $pad) / $pitch) + 1}]
 set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]

@@ -84,6 +84,33 @@ foreach round {1 2} {
     dict set slice_arrivals $index [expr {[pin_clock_arrival $pin clk] + $insertion}]
   }
 }
+# register port branch in test modes
+# In test modes the register port's flops take the top group's clock through the test clock
+# mux, after their own tree. The mux's clock input moves from a leaf of the top's tree to
+# its root net, and delay stages on that input bring the register port's flops to the
+# mean arrival of the top's other registers. The flow SDC keeps that arc disabled, since
+# func times the register port on reg_clk, so it is enabled only to measure.
+set mux [$block findInst u_test_ctrl.u_reg_clk_mux.u_cell_select]
+set mux_clock [$mux findITerm B1]
+$mux_clock disconnect
+$mux_clock connect $top_net
+estimate_parasitics -placement
+set mux_cell [get_cells [$mux getName]]
+unset_disable_timing -from B1 -to Y $mux_cell
+foreach round {1 2} {
+  lassign [mean_arrival_split clk [list evm_slice fakeram7_2048x39] {u_reg_port.*}] port_arrival others
+  set lag [expr {$others - $port_arrival}]
+  append report "round $round, register port at [format %.1f [expr {1e12 * $port_arrival}]] ps, top at [format %.1f [expr {1e12 * $others}]] ps\n"
+  if {$lag < $stage_delay / 2} break
+  set source [$mux_clock getNet]
+  add_load_delay $mux_clock $source [expr {int(round($lag / $stage_delay))}] $balance_buffer register_port${round}
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+}
+lassign [mean_arrival_split clk [list evm_slice fakeram7_2048x39] {u_reg_port.*}] port_arrival others
+set_disable_timing -from B1 -to Y $mux_cell
+append report "register port in test modes [format %.1f [expr {1e12 * $port_arrival}]] ps\n"
+
 append report "after balancing\n"
 append report "top registers [format %.1f [expr {1e12 * $top_arrival}]] ps\n"
 foreach index {0 1 2 3} {

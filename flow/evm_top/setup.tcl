@@ -95,7 +95,8 @@ set trunk_stages 4
 set trunk_buffer BUFx12f_ASAP7_75t_R
 set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set sink_cluster_size 20
-set sink_cluster_diameter 50
+# Smaller leaf clusters keep the clock-pin slew under 60 ps at TT (77 ps with 20 sinks over 50 um).
+set sink_cluster_size 12
+set sink_cluster_diameter 30
 set balance_buffer BUFx4f_ASAP7_75t_R
 set balance_stage_ps 20

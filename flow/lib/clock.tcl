@@ -121,3 +121,40 @@ proc add_root_delay {driver delay stage_delay master prefix} {
   }
   return $stages
 }
+
+# mean arrival of a clock at the registers whose instances match a pattern, and at the rest
+proc mean_arrival_split {clock skip pattern} {
+  set latencies [::clock_arrival::latencies $skip]
+  set sum {0.0 0.0}
+  set count {0 0}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set index [expr {[string match $pattern [sta::get_full_name [$pin instance]]] ? 0 : 1}]
+    lset sum $index [expr {[lindex $sum $index] + [dict get $corners ss]}]
+    lset count $index [expr {[lindex $count $index] + 1}]
+  }
+  if {[lindex $count 0] == 0 || [lindex $count 1] == 0} {
+    error "no registers of $clock on one side of $pattern"
+  }
+  return [list [expr {[lindex $sum 0] / [lindex $count 0]}] [expr {[lindex $sum 1] / [lindex $count 1]}]]
+}
+
+# delay buffers between a net and one of its loads, next to the load
+proc add_load_delay {load net stages master prefix} {
+  set block [ord::get_db_block]
+  lassign [iterm_centre $load] x y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$stage]
+    set next [odb::dbNet_create $block ${prefix}_${stage}_out]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation [expr {[dbu $x] - [[$buffer getMaster] getWidth] / 2}] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  $load disconnect
+  $load connect $net
+  return $stages
+}

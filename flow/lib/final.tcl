@@ -3,7 +3,7 @@
 source [file join flow $::env(BLOCK) setup.tcl]
 source [file join $flow_root lib flow.tcl]
 start_session
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 
 # rows filled after routing, as the kit's stock flow does
 filler_placement $fill_cells

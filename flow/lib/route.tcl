@@ -3,7 +3,7 @@
 source [file join flow $::env(BLOCK) setup.tcl]
 source [file join $flow_root lib flow.tcl]
 start_session $route_threads
-open_stage 4_cts
+open_stage 4_modes
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -22,7 +22,7 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 100 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 restrict_fast_cells 1
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 restrict_fast_cells 0
 repair_timing -setup -setup_margin 5 -skip_last_gasp

@@ -6,17 +6,19 @@
 SHELL := bash
 SLICE_DB ?= build/evm_slice/6_final.odb
 SLICE_NETLIST ?= build/evm_slice/6_final.v
+TOP_DB ?= build/evm_top/2_floorplan.odb
 CHECK_DIR ?= build/checks
 export CHECK_DIR
 CASES := $(CHECK_DIR)/cases
 OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: all misses unreadable scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock \
-  skew_detour sram_moved
+  skew_detour sram_moved old_outline
 
 all: misses unreadable
 
-misses: scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour sram_moved
+misses: scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour sram_moved \
+  old_outline
 
 # $(call rejects,command[,verdict pattern])
 define rejects
@@ -75,6 +77,14 @@ sram_moved:
 	$(call edit,sram_moved.tcl,$(CASES)/sram_moved.odb)
 	$(call rejects,BLOCK=evm_slice DB=$(CASES)/sram_moved.odb REPORT_DIR=$(CASES)/sram_moved \
 	  $(OPENROAD) scripts/check_floorplan.tcl,^evm_slice .*: FAIL$$)
+
+# The top's floorplan on the first layout's outline, 365.04 x 131.76 um (2.8:1)
+old_outline:
+	@mkdir -p $(CASES)
+	DB=$(TOP_DB) OUT=$(CASES)/old_outline.odb $(OPENROAD) tests/cases/old_outline.tcl \
+	  > $(CASES)/$@_edit.log 2>&1 || { tail -5 $(CASES)/$@_edit.log; exit 1; }
+	$(call rejects,BLOCK=evm_top DB=$(CASES)/old_outline.odb REPORT_DIR=$(CASES)/old_outline \
+	  $(OPENROAD) scripts/check_floorplan.tcl,^fail: aspect 2.77:1)
 
 # A check that cannot read its input must stop rather than pass.
 MISSING := $(CASES)/missing

@@ -1,0 +1,98 @@
+# Repair on the routed database in one mode: openroad flow/lib/eco.tcl, with BLOCK, MODE,
+# FROM and TO set. The routed wires are extracted, the mode's SDC is read, and hold (and in
+# func also slew and setup) is repaired. Only new, moved and resized cells are placed
+# again, their nets lose their wires, and the router patches them.
+
+source [file join flow $::env(BLOCK) setup.tcl]
+source [file join $flow_root lib flow.tcl]
+start_session $route_threads
+set mode $::env(MODE)
+set stage $::env(TO)
+
+read_db $build_dir/$::env(FROM).odb
+read_timing_views $corners
+set_cell_restrictions
+set_parasitic_estimates
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [kit_file rcx_patterns.rules]
+write_spef $build_dir/$stage.spef
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$stage.spef
+}
+report_stage_timing ${stage}_before ss
+report_stage_timing ${stage}_before_ff ff
+
+# cells as they stand
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+restrict_fast_cells 1
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -hold -hold_margin $hold_margin
+restrict_fast_cells 0
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -skip_last_gasp
+}
+
+# Unchanged cells are locked, so that legalizing moves only the new and resized ones.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# The nets of every changed cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set report "mode $mode: [llength $changed] cells new, moved or resized, [dict size $nets] nets routed again"
+write_report $report_dir/${stage}.rpt $report
+puts $report
+global_route -end_incremental -guide_file $build_dir/route.guide
+
+if {[llength $changed] > 0} {
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt \
+    -droute_end_iter 64 -or_seed 1 -save_guide_updates -verbose 1
+}
+save_stage $stage

@@ -156,3 +156,70 @@ specification, and the run that covers it. Bench runs are named by their
      - Refill candidates have their own count (hash source bit 1), so the
        feedback sequence depends only on acceptance order.
      - ``refill``
+
+Outline review
+--------------
+
+The 4:1 outline (a 101.52 x 68.58 um slice with its SRAMs in one row, a
+453.2 x 112.9 um top) changed the plan, so the reshaped plan was reviewed
+again before it was built, by a reader with only the requirements and the
+plan. The cases that broke it are below. The reader also worked the slice
+fit (0.04 um spare across the SRAM row, 88 rows under it, 23.5% of the free
+area used at synthesis), the pin access in the 17.3 um gaps (203 pins an
+edge on 875 M4 tracks, about 280 nets a gap against 480 M3 tracks), the
+slice's 130 signal pins on the south edge, the top outline (4.015:1, 51,145
+um2, 11.664 um channels, 11.8 um spine), the spine hops (190 to 210 um to
+slices 0 and 3, well inside half the period), the trunks (99 and 212 um),
+the bump columns (one VDD and one VSS over every slice) and the drop split,
+and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - Read with the top's registers at about 423 ps of insertion, the 400
+       ps output budgets of the select and feedback ports leave no time
+       for clock-to-output and the wire to the pin, and the inputs miss
+       hold by 40 to 80 ps.
+     - serious
+     - No change to the design. The budgets count from the mean clock
+       arrival at the registers, as the constraints write them
+       (``-reference_pin``), so the insertion delay is not taken from
+       them. The plan did not say so, and now does in its timing budgets.
+     - sign-off ``slack`` and ``clocks`` (port budgets and port-register
+       skew), every mode
+   * - O2
+     - The register port's tree hangs on the test clock mux, about 140 um
+       from ``u_cg_top``. The balancing rounds measured only the group
+       gates, so in capture the register port's flops are late by the
+       mux, its wire and their own tree.
+     - minor
+     - The mux's clock input is taken from the root of the top's tree,
+       and delay stages there bring the register port to the mean arrival
+       of the top's other registers in test modes (``flow/evm_top/clock.tcl``).
+     - sign-off ``clocks`` (port skew in ``capture``), ``scripts/clock_skew``
+   * - O3
+     - The sizes table printed 52.9% for the slice, where the figures give
+       52.83%.
+     - minor
+     - Printed as 52.8%.
+     - ``scripts/check_floorplan.tcl`` (utilization at the floorplan)
+   * - O4
+     - The plan gave no area for the top's own logic, so the band centre
+       (107.87 x 32.2 um) looked 92% full.
+     - minor
+     - The table now gives the top's logic (about 3,240 um2 placed) and
+       the 16,500 um2 free of macros in the centre, band rows and spine.
+     - placed top (``3_place``), ``runs/index.rst``
+   * - O5
+     - The floorplan section gave 12 um for the channels, the spine and
+       the band rows, where the table gives 11.664, 11.8 and 11.88 um.
+     - minor
+     - Each width is given once, in the table.
+     - ``scripts/check_floorplan.tcl`` (channels at most 12 um)

@@ -133,13 +133,16 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/5_route
 
 # ECO on the routed database: hold in each test mode, then slew, hold and setup in func,
 # each on the wires as routed
-$(BUILD)/%/stamps/5_eco: flow/lib/eco.tcl flow/%/setup.tcl $(LIB_TCL) $$(call MODE_SDC,$$*) \
+$(BUILD)/%/stamps/5_eco: flow/lib/eco.tcl flow/lib/extract.tcl flow/%/setup.tcl $(LIB_TCL) $$(call MODE_SDC,$$*) \
     $(BUILD)/%/5_route.odb FORCE
 	$(stamp)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/5_eco
+	$(call run,$*,5_extract_route,STAGE=5_route $(OPENROAD) flow/lib/extract.tcl)
 	$(call run,$*,5_eco_shift,MODE=shift FROM=5_route TO=5_eco_shift $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,$*,5_extract_shift,STAGE=5_eco_shift $(OPENROAD) flow/lib/extract.tcl)
 	$(call run,$*,5_eco_capture,MODE=capture FROM=5_eco_shift TO=5_eco_capture $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,$*,5_extract_capture,STAGE=5_eco_capture $(OPENROAD) flow/lib/extract.tcl)
 	$(call run,$*,5_eco,MODE=func FROM=5_eco_capture TO=5_eco $(OPENROAD) flow/lib/eco.tcl)
 
 # final database, DEF, netlist and parasitics

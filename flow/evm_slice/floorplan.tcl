@@ -69,10 +69,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M3 {*}[pdn_strap_args $strap_m3]
 add_pdn_stripe -grid core -layer M5 {*}[pdn_strap_args $strap_m5]
 add_pdn_stripe -grid core -layer M6 {*}[pdn_strap_args $strap_m6]
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAM supplies are M4 bars across the macro, joined by the M5 straps above them.

@@ -52,6 +52,10 @@ set rail_pitch 0.54
 # edges then at 16.72, 33.37, 68.15 and 84.8 um the offset 2.052 clears all four.
 set sram_centre_gap 1.344
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.052}
+# M3 pairs midway between the M5 pairs halve the run of the M2 rails to a strap, which
+# took the drop at the gaps' clock buffers from 0.52% to under the slice's 0.5%. They stop
+# at the SRAMs' halos, so they never come near the pins.
+set strap_m3 {width 0.09 spacing 0.054 pitch 5.4 offset 4.761}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # taps

@@ -1,7 +1,7 @@
 # Repair on the routed database in one mode: openroad flow/lib/eco.tcl, with BLOCK, MODE,
-# FROM and TO set. The routed wires are extracted, the mode's SDC is read, and hold (and in
-# func also slew and setup) is repaired. Only new, moved and resized cells are placed
-# again, their nets lose their wires, and the router patches them.
+# FROM and TO set. The routed wires' parasitics (FROM.spef) and the mode's SDC are read,
+# and hold (and in func also slew and setup) is repaired. Only new, moved and resized
+# cells are placed again, their nets lose their wires, and the router patches them.
 
 source [file join flow $::env(BLOCK) setup.tcl]
 source [file join $flow_root lib flow.tcl]
@@ -14,16 +14,13 @@ read_timing_views $corners
 set_cell_restrictions
 set_parasitic_estimates
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [kit_file rcx_patterns.rules]
-write_spef $build_dir/$stage.spef
-
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
+read_sdc constraints/$design.$mode.sdc
+# parasitics of the routed wires, extracted in a session of their own
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/$stage.spef
+  read_spef -corner $corner $build_dir/$::env(FROM).spef
 }
 report_stage_timing ${stage}_before ss
 report_stage_timing ${stage}_before_ff ff

@@ -13,12 +13,13 @@ read_timing_views $corners
 set_cell_restrictions
 set_parasitic_estimates
 
-# The port budgets of the test modes follow the group clocks' arrivals, so the mode's own
-# SDC is read with the tree built.
+# Port budgets follow the propagated clocks, so the SDC is read again once they are
+# propagated.
 set ::clock_tree_built 1
 set sdc [expr {$mode eq "flow" ? $flow_sdc : "constraints/$design.$mode.sdc"}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+read_sdc $sdc
 estimate_parasitics -placement
 
 # hold with RVT and LVT, then setup with SLVT allowed

@@ -21,7 +21,7 @@ PACKAGE := rtl/evm_pkg.sv
 SLICE_VIEWS := $(SLICE)/evm_slice.lef $(foreach corner,ss ff tt,$(SLICE)/evm_slice_$(corner).lib)
 
 .PHONY: all slice top synth floorplan global_place place cts route final gds abstract handoff ci \
-  check_floorplan test signoff clean FORCE
+  check_floorplan test signoff pictures clean FORCE
 
 all: slice top abstract
 
@@ -205,10 +205,10 @@ handoff: $(SLICE)/6_final.gds $(TOP)/6_final.gds $(SLICE_VIEWS) $(TOP_VIEWS)
 	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  for mode in func capture shift; do \
-	    cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; \
-	  done; \
 	done
+	rm -f $(HANDOFF)/*/*.func.sdc $(HANDOFF)/*/*.capture.sdc $(HANDOFF)/*/*.shift.sdc
+	scripts/resolve_sdc --build $(BUILD) --out $(HANDOFF)
+	scripts/chain_table $(HANDOFF)/evm_top/evm_top.v $(HANDOFF)/evm_slice/evm_slice.v --csv $(HANDOFF)
 	@ls -l $(HANDOFF)/*
 
 # whole sign-off of both levels from a clean checkout, both power runs, and the own checks
@@ -225,7 +225,13 @@ signoff: handoff
 	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
 	  --out $(BUILD)/signoff/evm_top_shift_power || status=1; \
 	scripts/own_checks || status=1; \
+	scripts/handoff_readback --handoff $(HANDOFF) --signoff $(BUILD)/signoff || status=1; \
 	exit $$status
+
+# floorplan pictures of both final databases
+pictures: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_png.py $(TOP)/6_final.def runs/pictures/evm_top.png
+	$(PYTHON_EXE) scripts/layout_png.py --width 600 $(SLICE)/6_final.def runs/pictures/evm_slice.png
 
 # CI: the slice through global placement, then its gate
 ci: $(SLICE)/3_1_global.odb

@@ -474,7 +474,124 @@ A write of ``START`` drops ``sel_ready`` and ``fb_ready``. Events already
 accepted complete, and once nothing has been in flight for eight cycles the
 generator starts the engines. When the last engine (the banks') is idle,
 done and the pass bits are loaded, and the fill follows, 8,192 record writes
-with the bank clear in parallel. From an idle block a run therefore takes
-about 20,500 cycles of march and about 29,000 cycles (26 us) until the
-readies rise again. BIST runs in ``func`` only, since ``test_mode`` holds
-every chip enable low.
+with the bank clear in parallel. BIST runs in ``func`` only, since
+``test_mode`` holds every chip enable low.
+
+Running BIST
+~~~~~~~~~~~~
+
+Software runs BIST with one write and then polls. Every access is a
+four-phase handshake on ``reg_clk`` that takes about eight ``reg_clk``
+cycles. The values below assume ``POOL_DEPTH`` 8, which ``STATUS`` shows in
+bits 7:4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Address
+     - Value
+     - Expected
+   * - 1
+     - read ``STATUS``
+     - 0x02
+     -
+     - 0x0000_0080, the block idle. A fill or a run in progress is
+       shown by bits 0 to 2 and would make the write below be ignored.
+   * - 2
+     - write ``BIST_CONTROL``
+     - 0x08
+     - 0x0000_0001
+     - Acknowledged. ``sel_ready`` and ``fb_ready`` fall.
+   * - 3
+     - read ``BIST_STATUS`` until bit 31 is set
+     - 0x09
+     -
+     - 0x4000_0000 while the block drains and the march runs
+   * - 4
+     - read ``BIST_STATUS``
+     - 0x09
+     -
+     - 0x8003_FFFF when every SRAM passed
+   * - 5
+     - read ``STATUS`` until it reads 0x0000_0080
+     - 0x02
+     -
+     - 0x0000_0081 during the fill that follows, after which both
+       readies rise
+
+While the block drains, ``STATUS`` reads 0x0000_0086, and while the march
+runs 0x0000_0082. The result stays in ``BIST_STATUS`` until the next
+``START`` or a core reset. A write of ``FILL`` or ``START`` during the run
+is ignored.
+
+The run is timed in core cycles from the write's arrival in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Core cycles
+     - Set by
+   * - Drain
+     - 8 from an idle block, more under traffic
+     - the generator's eight quiet cycles
+   * - March
+     - 20,482
+     - the bank engine, the longer of the two kinds
+   * - Fill
+     - 8,211
+     - 8,192 record writes and the pipeline, as after a reset
+   * - In all
+     - about 28,700 (26.1 us at 909 ps)
+     -
+
+The bench measures a run started under traffic: done is read back within
+21,611 cycles of the write (``BIST_STATUS`` is polled every 1,500 cycles)
+and the readies are up again after 28,749 cycles. The bench fails a run
+whose done comes before 18,000 cycles or whose fill ends after 40,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_STATUS`` bits
+     - SRAM
+     - Instance in the netlist
+     - Passing value
+   * - 3:0
+     - slice 0, SRAMs 0 to 3
+     - ``u_slice0``, then ``u_sram0.u_ram`` to ``u_sram3.u_ram``
+     - 0xF
+   * - 7:4
+     - slice 1, SRAMs 0 to 3
+     - ``u_slice1``, as above
+     - 0xF
+   * - 11:8
+     - slice 2, SRAMs 0 to 3
+     - ``u_slice2``, as above
+     - 0xF
+   * - 15:12
+     - slice 3, SRAMs 0 to 3
+     - ``u_slice3``, as above
+     - 0xF
+   * - 16
+     - blacklist bank 0
+     - ``u_bank0.u_ram``
+     - 1
+   * - 17
+     - blacklist bank 1
+     - ``u_bank1.u_ram``
+     - 1
+   * - 29:18
+     -
+     -
+     - 0
+   * - 30
+     - busy
+     -
+     - 0 once done
+   * - 31
+     - done
+     -
+     - 1

@@ -53,9 +53,11 @@ class Design:
 
 
 # Each chain is followed from its scan_in bit, flop by flop, to the scan_out bit it reaches.
-# A flop with only QN inverts, and so does every inverter between two flops.
+# A flop with only QN inverts, and so does every inverter between two flops. Each flop keeps
+# the count of inversions between scan_in and its SI pin.
 def trace_chain(design, index, start):
     flops = []
+    before = []
     inverting_flops = 0
     inverters = 0
     bit = start
@@ -72,10 +74,11 @@ def trace_chain(design, index, start):
                 raise CheckError(f"ends at {name}")
             if not flops:
                 raise CheckError("holds no flop")
-            return flops, inverting_flops, inverters
+            return flops, before, inverting_flops, inverters
         if name in flops:
             raise CheckError(f"loops at {name}")
         flops.append(name)
+        before.append(inverting_flops + inverters)
         if "QN" in design.cells[name]["connections"]:
             inverting_flops += 1
             bit = design.net(name, "QN")
@@ -100,13 +103,13 @@ def trace(module, level):
     chains = []
     for index, bit in enumerate(netlist.port_bits(module, "scan_in")):
         try:
-            flops, inverting_flops, inverters = trace_chain(design, index, bit)
+            flops, before, inverting_flops, inverters = trace_chain(design, index, bit)
             groups = {group_of(level, flop) for flop in flops}
             if len(groups) != 1:
                 raise CheckError(f"spans groups {sorted(groups)}")
             chains.append({"length": len(flops), "inversions": inverting_flops + inverters,
                            "inverting_flops": inverting_flops, "inverters": inverters,
-                           "group": groups.pop(), "flops": flops})
+                           "group": groups.pop(), "flops": flops, "inversions_before": before})
         except CheckError as error:
             chains.append({"broken": str(error), "flops": []})
     if len(netlist.port_bits(module, "scan_out")) != len(chains):

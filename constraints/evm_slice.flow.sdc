@@ -30,6 +30,12 @@ set_input_delay {*}$outside -max $budget $inputs
 set_output_delay {*}$outside -min 0 $outputs
 set_output_delay {*}$outside -max $budget $outputs
 
+# The top carries scan_out to its west edge, up to 450 um from the slice, inside the 40%
+# budget that the top gives scan ports in func. The flow holds the slice's own part of
+# that path, from the mean clock arrival to the pin, to 150 ps with the uncertainty, well
+# inside the slice's half-period budget, which sign-off judges.
+set_output_delay {*}$outside -max [expr {909 - 150}] [get_ports scan_out*]
+
 # The mode pins are static while the clock runs and change only with the slice idle for
 # many cycles, so their paths get four cycles. The hold check stays at the same edge.
 set_multicycle_path -setup 4 -from [get_ports {test_mode scan_en}]

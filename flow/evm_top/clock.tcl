@@ -87,9 +87,9 @@ foreach round {1 2} {
 # register port branch in test modes
 # In test modes the register port's flops take the top group's clock through the test clock
 # mux, after their own tree. The mux's clock input moves from a leaf of the top's tree to
-# a strong buffer on its root net, which keeps the long wire to the west end off the root,
-# and delay stages on that input bring the register port's flops to the mean arrival of
-# the top's other registers. The flow SDC keeps that arc disabled, since func times the
+# a strong buffer at the top gate's output, ahead of the balancing stages, which keeps the
+# long wire to the west end off the tree's root. Delay stages on that input then bring the
+# register port's flops to the mean arrival of the top's other registers. The flow SDC keeps that arc disabled, since func times the
 # register port on reg_clk, so it is enabled only to measure.
 set mux [$block findInst u_test_ctrl.u_reg_clk_mux.u_cell_select]
 set mux_clock [$mux findITerm B1]
@@ -97,7 +97,7 @@ lassign [iterm_centre [$gate_top findITerm GCLK]] gate_x gate_y
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] register_port_root]
 set branch_net [odb::dbNet_create $block register_port_root_out]
 $branch_net setSigType CLOCK
-[$branch findITerm A] connect $top_net
+[$branch findITerm A] connect [[$gate_top findITerm GCLK] getNet]
 [$branch findITerm Y] connect $branch_net
 [$branch findITerm VDD] connect [$block findNet VDD]
 [$branch findITerm VSS] connect [$block findNet VSS]

@@ -15,6 +15,7 @@ set_cell_restrictions
 set_parasitic_estimates
 
 set ::clock_tree_built 1
+set held [free_held_gates constraints/$design.$mode.sdc]
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 read_sdc constraints/$design.$mode.sdc
@@ -66,6 +67,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+restore_held_gates $held
 global_connect
 
 # The nets of every changed cell are routed again.

@@ -290,3 +290,38 @@ proc vt_mix {} {
   }
   return $text
 }
+
+# OpenSTA passes no rising edge through an ICG whose enable case analysis holds at 1, so
+# the registers behind an open group gate would go untimed in a mode that fixes the mode
+# pins. The mode's case analysis is applied once to find those enables, undone, and each
+# is disconnected for the session. restore_held_gates joins them again before saving.
+proc free_held_gates {sdc} {
+  set handle [open $sdc]
+  set cases [regexp -all -inline -line {^\s*set_case_analysis\s.*$} [read $handle]]
+  close $handle
+  foreach line $cases {
+    uplevel #0 $line
+  }
+  set held {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins [get_full_name $gate]/ENA]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend held [list [get_full_name [get_nets -of_objects $enable]] [get_full_name $enable]]
+    }
+  }
+  foreach line $cases {
+    uplevel #0 [regsub {set_case_analysis\s+\S+} $line unset_case_analysis]
+  }
+  foreach item $held {
+    lassign $item net pin
+    disconnect_pin $net [get_pins $pin]
+  }
+  return $held
+}
+
+proc restore_held_gates {held} {
+  foreach item $held {
+    lassign $item net pin
+    connect_pin $net [get_pins $pin]
+  }
+}

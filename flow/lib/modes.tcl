@@ -17,6 +17,7 @@ set_parasitic_estimates
 # propagated.
 set ::clock_tree_built 1
 set sdc [expr {$mode eq "flow" ? $flow_sdc : "constraints/$design.$mode.sdc"}]
+set held [free_held_gates $sdc]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_sdc $sdc
@@ -31,6 +32,7 @@ if {$mode eq "flow"} {
 }
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
+restore_held_gates $held
 global_connect
 
 estimate_parasitics -placement

@@ -267,6 +267,7 @@ SIGNOFF := signoff run
 test:
 	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
+	tests/cases/bound_check evm_top
 	$(MAKE) ci
 	$(SIGNOFF) signoff/evm_slice.toml --early $(SLICE)/3_1_global.odb
 	$(MAKE) check_floorplan

@@ -43,6 +43,7 @@
       "rtl/evm_top_bist.sv",
       "rtl/evm_top.sv",
       "tb/evm_model.sv",
+      "tb/evm_fault_pkg.sv",
       "tb/evm_tb.sv"
     ],
     "inc": [],

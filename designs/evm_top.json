@@ -55,6 +55,7 @@
     "top": "evm_tb",
     "files": [
       "tb/evm_model.sv",
+      "tb/evm_fault_pkg.sv",
       "tb/evm_tb.sv"
     ],
     "inc": [],

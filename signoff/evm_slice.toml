@@ -10,6 +10,8 @@ gds = "build/evm_slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+# bench model with the faults that the BIST runs inject
+model = ["tb/fakeram_256x64.sv"]
 
 # modes
 [[mode]]
@@ -42,6 +44,7 @@ reason = "chains are stitched by placement after global placement"
 # the top's bench exercises the slice where it stands, so the top's memories come along
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["tb/fakeram7_2048x39.sv"]
 
 # Peak power is the sustained workload with retirements in func, on slice 0 where it stands.
 # The second power and drop run takes random data in shift. The slice then sees one clk

@@ -12,9 +12,12 @@ gds = "build/evm_top/6_final.gds"
 [[macro]]
 name = "fakeram7_2048x39"
 lef = "build/views/fakeram7_2048x39.lef"
+# bench model with the faults that the BIST runs inject
+model = ["tb/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "evm_slice"

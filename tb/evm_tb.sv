@@ -4,6 +4,7 @@ module evm_tb;
   import evm_pkg::POOL_DEPTH;
   import evm_pkg::SCAN_CHAINS;
   import evm_model_pkg::*;
+  import evm_fault_pkg::*;
 
   // ports
   logic clk = 1'b0;
@@ -2497,7 +2498,63 @@ module evm_tb;
     drain();
     check_counters_exact("after FILL under traffic");
     expect_reg(ADDR_BIST_STATUS, 32'h8000_0000 | BIST_PASS_ALL, "BIST_STATUS after FILL");
+
+    // one faulty SRAM per run, which must clear its own pass bit and no other
+    step = "BIST with a faulty SRAM";
+    if (models_present != '1)
+      fail($sformatf("SRAM models with cell faults found for pass bits %05h only", models_present));
+    faulty_bist(6, FAULT_STUCK, 'hA7, 41, 1'b0, 0, 0, "stuck-at-0 cell in slice 1 SRAM 2");
+    faulty_bist(9, FAULT_FLIP_ON_ONE, 'h3B, 50, 1'b0, 'hC4, 9,
+                "slice 2 SRAM 1 cell inverted by every write of 1 to a cell of a higher word");
+    faulty_bist(3, FAULT_SET_ON_RISE, 'h2E, 17, 1'b0, 'h91, 17,
+                "slice 0 SRAM 3 cell set by a rising write to a cell of a higher word");
+    faulty_bist(16, FAULT_STUCK, 'h5D3, 26, 1'b1, 0, 0, "stuck-at-1 cell in bank 0");
+    faulty_bist(17, FAULT_CLEAR_ON_FALL, 'h6A0, 3, 1'b0, 'h19F, 30,
+                "bank 1 cell cleared by a falling write to a cell of a lower word");
+
+    // the fills after those runs went through the faulty cells, so the records are written again
+    step = "FILL after the faulty SRAMs";
+    reg_write_value(ADDR_CONTROL, 1);
+    fill_armed();
+    wait_fill(20000);
+    check_control_fill();
+    traffic_check(600);
+    expect_reg(ADDR_BIST_STATUS, model.bist_status, "BIST_STATUS after the faulty runs and a FILL");
     finish_run();
+  endtask
+
+  // Two of the coupled pairs sit where a slightly different march passes them. A cell set by a
+  // rising write to a higher word is read as 1 only in the descending read-0 element, and a
+  // cell inverted by every write of 1 goes back to its value if each read also writes.
+  task automatic faulty_bist(int sram, int kind, int word, int bit_index, bit value, int from_word,
+                             int from_bit, string what);
+    logic [31:0] data;
+    logic [31:0] expected = 32'h8000_0000 | (BIST_PASS_ALL & ~(32'd1 << sram));
+    bit done = 1'b0;
+    fault_kind = kind;
+    cell_word = word;
+    cell_bit = bit_index;
+    stuck_value = value;
+    aggressor_word = from_word;
+    aggressor_bit = from_bit;
+    fault_sram = sram;
+    reg_write_value(ADDR_BIST_CONTROL, 1);
+    fill_armed();
+    model.bist_status = 0;
+    while (fill_wait && !failed) begin
+      wait_cycles(2000);
+      reg_read_value(ADDR_BIST_STATUS, data);
+      if (data[31]) begin
+        done = 1'b1;
+        if (data != expected)
+          fail($sformatf("%s: BIST_STATUS read %08h, expected %08h", what, data, expected));
+      end else if (data != 32'h4000_0000 || done)
+        fail($sformatf("%s: BIST_STATUS read %08h during the run, expected %08h", what, data, 32'h4000_0000));
+    end
+    if (!done) fail($sformatf("%s: BIST never read as done before the readies rose", what));
+    fault_sram = -1;
+    model.bist_status = expected;
+    expect_reg(ADDR_BIST_STATUS, expected, {what, ", after the fill"});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2743,7 +2800,7 @@ module evm_tb;
       "blacklist": watchdog_ns = 120000.0;
       "core_reset": watchdog_ns = 100000.0;
       "soak": watchdog_ns = 100000.0;
-      "bist": watchdog_ns = 80000.0;
+      "bist": watchdog_ns = 240000.0;
       "registers": watchdog_ns = 80000.0;
       default: watchdog_ns = 40000.0;
     endcase

@@ -34,18 +34,18 @@ evm_slice,bench_steady_cycles,12000
 evm_slice,bench_steady_end_ns,19068
 evm_slice,bench_steady_start_ns,8150
 evm_slice,bench_window_case_cycles,40
-evm_slice,cell_area_um2,894.221
-evm_slice,core_area_um2,6910.69
-evm_slice,die_area_um2,6953.61
+evm_slice,cell_area_um2,887.047
+evm_slice,core_area_um2,6907.42
+evm_slice,die_area_um2,6962.24
 evm_slice,excepted_endpoints,0
 evm_slice,exceptions,6
-evm_slice,hold_slack_ns,0.008045
+evm_slice,hold_slack_ns,0.010763
 evm_slice,period_ns,0.909
-evm_slice,power_mw,28.9539
-evm_slice,setup_slack_ns,0.071033
+evm_slice,power_mw,29.179
+evm_slice,setup_slack_ns,0.083111
 evm_slice,synth_cells,6083
 evm_slice,timed_endpoints,6646
-evm_slice,wire_length_um,51667.8
+evm_slice,wire_length_um,58964.3
 evm_top,bench_bank0_feedback_per_kcycle,494
 evm_top,bench_bank1_feedback_per_kcycle,488
 evm_top,bench_bist_and_fill_cycles,28749

@@ -42,6 +42,7 @@ global_route -start_incremental
 restrict_fast_cells 1
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement -max_displacement {1000 200}
 }
 repair_timing -hold -hold_margin $hold_margin
 restrict_fast_cells 0

@@ -23,6 +23,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 restrict_fast_cells 1
 repair_design -slew_margin 15 -cap_margin 10
+# Repeaters on long nets can land over a slice, 30 um or more from a row, beyond what the
+# legalizing inside hold repair will move them (DPL-0036), so they are legalized first.
+detailed_placement -max_displacement {1000 200}
 repair_timing -hold -hold_margin $hold_margin
 restrict_fast_cells 0
 repair_timing -setup -setup_margin 5 -skip_last_gasp

@@ -470,6 +470,16 @@ Pass bit ``4 x n + k`` is SRAM ``u_sram<k>`` of slice ``n`` (``k`` is the
 slot divided by two), and bits 16 and 17 are banks 0 and 1. A run that finds
 no fault reads ``BIST_STATUS`` = 0x8003_FFFF.
 
+The bench's ``bist`` run checks that the march finds faults as well as
+passing good SRAMs. After a fault-free run it starts BIST five more times,
+each with one fault in the bench's SRAM models, and requires exactly that
+SRAM's pass bit to be clear. The faults are a cell stuck at 0 (slice 1,
+SRAM 2), a cell inverted by a write of 1 to a higher word (slice 2, SRAM 1),
+a cell set by a rising write to a higher word (slice 0, SRAM 3), a cell stuck
+at 1 (bank 0) and a cell cleared by a falling write to a lower word
+(bank 1). For example, the stuck-at-0 case reads ``BIST_STATUS`` =
+0x8003_FFBF, with bit 6 clear.
+
 A write of ``START`` drops ``sel_ready`` and ``fb_ready``. Events already
 accepted complete, and once nothing has been in flight for eight cycles the
 generator starts the engines. When the last engine (the banks') is idle,

@@ -65,28 +65,10 @@ if {$level eq "evm_top"} {
   read_spef $slice_spef
 }
 
-# An ICG whose enable is held at 1 passes no rising edge in OpenSTA, so its registers would
-# go unclocked. We try the mode's case analysis first and, in this session only, cut loose
-# the enable of every gate that it holds open, before the SDC is read.
-set handle [open $sdc]
-set cases [regexp -all -inline -line {^\s*set_case_analysis\s.*$} [read $handle]]
-close $handle
-foreach line $cases {
-  eval $line
-}
-set held_open {}
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
-  set enable [get_pins [get_full_name $gate]/ENA]
-  if {[sta::pin_sim_logic_value $enable] eq "1"} {
-    lappend held_open $enable
-  }
-}
-foreach line $cases {
-  eval [regsub {set_case_analysis\s+\S+} $line unset_case_analysis]
-}
-foreach enable $held_open {
-  disconnect_pin [get_full_name [get_nets -of_objects $enable]] $enable
-}
+# Gates held open by the mode's case analysis are cut loose for this session, as the flow
+# does (free_held_gates in flow/lib/flow.tcl).
+source [file join $flow_root lib flow.tcl]
+free_held_gates $sdc
 
 # constraints of the mode, clocks propagated as after the tree
 set ::clock_tree_built 1

@@ -28,33 +28,9 @@ proc read_corner_liberty {corner macro_views} {
   }
 }
 
-# The kit's ICG view passes no rising clock edge in OpenSTA once case analysis holds its
-# enable at 1, so no path of the registers behind an open group gate would be timed. We
-# apply the mode's case analysis, note the enables it holds at 1, undo it and disconnect
-# those enables in this session only, before the SDC is read. Sign-off gets the same clocks
-# from an edited copy of the kit's view.
-proc free_held_gates {sdc} {
-  set handle [open $sdc]
-  set cases [regexp -all -inline -line {^\s*set_case_analysis\s.*$} [read $handle]]
-  close $handle
-  foreach line $cases {
-    uplevel #0 $line
-  }
-  set held {}
-  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
-    set enable [get_pins [get_full_name $gate]/ENA]
-    if {[sta::pin_sim_logic_value $enable] eq "1"} {
-      lappend held $enable
-    }
-  }
-  foreach line $cases {
-    uplevel #0 [regsub {set_case_analysis\s+\S+} $line unset_case_analysis]
-  }
-  foreach enable $held {
-    disconnect_pin [get_full_name [get_nets -of_objects $enable]] $enable
-  }
-  return [llength $held]
-}
+# Gates held open by the mode's case analysis are cut loose for the session, as in the
+# flow (free_held_gates, which returns the enables that it freed).
+source [file join [file dirname [file normalize [info script]]] .. flow lib flow.tcl]
 
 # analysis as sign-off sets it after the SDC
 proc finish_constraints {} {

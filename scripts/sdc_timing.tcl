@@ -46,7 +46,7 @@ set slacks [worst_slacks]
 lassign [dict get $slacks setup] setup setup_end
 lassign [dict get $slacks hold] hold hold_end
 puts [format "SLACK %s %s setup %.6f hold %.6f gates %d unannotated %d" $level $corner $setup $hold \
-  $gates $unannotated]
+  [llength $gates] $unannotated]
 puts "WORST setup $setup_end"
 puts "WORST hold $hold_end"
 if {[info exists ::env(CONSTRAINTS)]} {

@@ -39,13 +39,13 @@ evm_slice,core_area_um2,6907.42
 evm_slice,die_area_um2,6962.24
 evm_slice,excepted_endpoints,0
 evm_slice,exceptions,6
-evm_slice,hold_slack_ns,0.010763
+evm_slice,hold_slack_ns,0.010731
 evm_slice,period_ns,0.909
-evm_slice,power_mw,29.179
-evm_slice,setup_slack_ns,0.083111
+evm_slice,power_mw,29.1786
+evm_slice,setup_slack_ns,0.085716
 evm_slice,synth_cells,6083
 evm_slice,timed_endpoints,6646
-evm_slice,wire_length_um,58964.3
+evm_slice,wire_length_um,58960.3
 evm_top,bench_bank0_feedback_per_kcycle,494
 evm_top,bench_bank1_feedback_per_kcycle,488
 evm_top,bench_bist_and_fill_cycles,28749

@@ -68,6 +68,7 @@ set tap_distance 25
 # Packing the top logic tighter shortened the compare and reorder paths (WNS -160 ps against -188 at 0.55).
 set place_density 0.75
 set place_repair_setup 1
+set place_rebuffer 1
 
 # scan
 set scan_chains_name TOP_SCAN_CHAINS

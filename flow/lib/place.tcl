@@ -7,9 +7,17 @@ open_stage 3_1_global
 estimate_parasitics -placement
 
 # ports and electrical rules
+# Timing-driven global placement leaves its repair buffers in, which string a high-fanout
+# net into a chain of dozens of buffers across the top (scan_en took 3.8 ns to slice 3).
+# Where place_rebuffer is set, they are removed, and the nets are buffered again as trees.
 restrict_fast_cells 1
+set gain_args {}
+if {[info exists place_rebuffer] && $place_rebuffer} {
+  remove_buffers
+  set gain_args {-buffer_gain 4.0}
+}
 buffer_ports
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$gain_args
 
 # setup, SLVT allowed
 if {$place_repair_setup} {

@@ -282,21 +282,25 @@ the tool's own balancing across them stacked about 200 delay buffers on the
 root (3 ns of latency) in a trial run.
 
 * ``u_cg_top`` feeds the tree of the top's own registers and the two banks,
-  built by the tool on that net alone. The register port's tree hangs on the
-  test clock mux.
+  built by the tool on that net alone.
+* The register port's tree hangs on the test clock mux, whose ``reg_clk``
+  input serves ``func``. Its clock input for the test modes is taken from a
+  strong buffer at the output of ``u_cg_top``, ahead of the top's tree, so
+  that the long wire to the west end stays off the tree's root.
 * ``u_cg_slice0`` to ``u_cg_slice3`` each drive a trunk of four ``BUFx12f``
   stages, evenly spaced along a path that runs north through the band centre,
   along the middle of the spine and up to the slice's ``clk`` pin. Each slice
   builds its own tree from that pin.
 
 A slice's flops see their trunk's arrival at the ``clk`` pin plus the
-slice's insertion delay, which the slice's timing view gives (166 ps at SS).
-After the trees are built, the flow measures both sides and adds ``BUFx4f``
-delay stages at the output of whichever gate is early, in two rounds. In the
-first routed top this put the top's registers at 423 ps and the slices' flops
-at 414 to 424 ps at SS (``4_cts_balance.rpt``, estimated parasitics). The
-skew across the hierarchy is measured flat on both levels' netlists and
-parasitics by ``scripts/clock_skew``.
+slice's insertion delay, which the slice's timing view gives (about 183 ps at
+SS on the 4:1 outline). After the trees are built, the flow measures both
+sides and adds ``BUFx4f`` delay stages at the output of whichever gate is
+early, in two rounds. It then measures the register port's flops through the
+test clock mux against the mean of the top's other registers, and adds delay
+stages on the mux's test input until they match. ``4_cts_balance.rpt`` gives
+the arrivals of each build, and the skew across the hierarchy is measured
+flat on both levels' netlists and parasitics by ``scripts/clock_skew``.
 
 Timing budgets
 ~~~~~~~~~~~~~~

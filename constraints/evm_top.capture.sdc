@@ -53,3 +53,10 @@ set_output_delay {*}$core -max 363.6 [get_ports {reg_ack reg_rdata* scan_out*}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # asynchronous reset assertion, bounded above
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Scan inputs in capture
+# With scan_en held at 0 every scan flop takes its D input, so a scan_in port drives only
+# the SI pin of its chain's first flop, at the top or in a slice (scripts/check_floorplan.tcl
+# traces one SI pin behind each port, in both levels). The port's paths are timed in shift,
+# where hold at the slices' scan ports needs delay that would break them here.
+set_false_path -from [get_ports {scan_in*}]

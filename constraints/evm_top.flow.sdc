@@ -78,3 +78,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # asynchronous reset assertion, bounded above
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Scan inputs outside shift
+# Outside shift scan_en is 0, every scan flop takes its D input, and a scan_in port drives
+# only the SI pin of its chain's first flop, at the top or in a slice (scripts/check_floorplan.tcl
+# traces one SI pin behind each port, in both levels). The flow times these ports in its
+# shift session, where hold at the slices' scan ports needs delay that would break them on clk.
+set_false_path -from [get_ports {scan_in*}]

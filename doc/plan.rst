@@ -393,15 +393,21 @@ west edge hold it at the west end.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A slice has M1 and M2 rails and M5 and M6 straps, and its power pins are the
-M6 straps. The top adds M7 straps over the whole die, then M8 across and M9
-under the bumps. Package bumps stand at 50 um pitch in two rows of eight
-columns, and the columns alternate VDD and VSS. With eight columns centred
-on the die, each slice has one VDD and one VSS column over it (slice 0 at x
-51.6 and 101.6 um, slice 3 at 351.6 and 401.6 um), so both nets have equal
-sources near every slice. An odd count would give one net an extra column
-and leave the other net's nearest bump 50 um from an end slice. Each bump's
-16 um pad feeds two M9 straps under it.
+A slice has M1 and M2 rails, M3, M5 and M6 straps, and its power pins are
+the M6 straps. The top adds M7 straps over the whole die, then M8 across and
+M9 under the bumps. Package bumps stand at 50 um pitch in two rows of nine
+columns, and the columns alternate VDD and VSS, starting with VDD at x 26.6
+um. Each slice has one VDD and one VSS column over it (slice 0 at x 26.6 and
+76.6 um, slice 3 at 376.6 and 426.6 um), and the fifth VDD column stands in
+the channel between slices 1 and 2. With eight columns the counts were equal,
+but each end slice was 95 um from its far net's nearest column, and the
+drop of the routed top was 3.8% on VDD and 9.0% on VSS.
+
+M8 and M9 carry only the supply, so both use the widest straps that the deck
+allows, 2 um at 1 um spacing. M8 alternates VDD and VSS every 3 um and carries
+the current across to the columns, and three M9 straps under each 16 um pad
+carry it along the column to the bump. M7 pairs every 5.4 um join M8 to the
+top's own grid and to the slices' M6 pins.
 
 The limit of 3% static drop at 1.25 times peak is 2.4% at peak, split as
 1.9% at the top and 0.5% in a slice, since the two drops add. Peak is the

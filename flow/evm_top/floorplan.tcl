@@ -199,7 +199,7 @@ foreach net {VDD VSS} {
   }
   foreach x [dict get $bump_columns $net] {
     if {[format %.3f $x] ni $centres} {
-      error "no M9 strap of $net under the bumps at x $x"
+      error "no M9 strap of $net under the bumps at x $x (M9 centres: [lsort -unique -real $centres])"
     }
   }
 }

@@ -56,10 +56,15 @@ set bump_file flow/evm_top/bumps.toml
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-# M8 pairs every 10 um carry both nets' M9 straps over the whole height of the bump array.
-set strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
-set strap_m9_width 1.6
+# M7 pairs every 5.4 um, twice the first layout's, give each slice about 19 taps a net
+# from M7 onto its M6 pins.
+set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 2.0}
+# M8 and M9 carry nothing but the supply, so both are as wide as the deck allows (2 um,
+# 1 um apart): M8 pairs every 6 um carry the current across to the bump columns, and
+# three M9 straps under each bump carry it along the column. pdngen drops a
+# same-net M9 strap closer than about 4 um to another, so they stand 6 um apart.
+set strap_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set strap_m9_width 2.0
 
 # taps
 set tap_distance 25

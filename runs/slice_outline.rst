@@ -52,11 +52,11 @@ Result
    * - Setup WNS at SS (ps)
      - +71.0
      - +86.3
-     - +83.1
+     - +85.7
    * - Hold WNS at FF (ps)
      - +8.0
      - +10.2
-     - +10.8
+     - +10.7
    * - Drop at peak, VDD / VSS (%)
      - 0.35
      - 0.516 / not reached
@@ -72,7 +72,12 @@ Result
 
 The signed-off run (``signoff run signoff/evm_slice.toml --record``) gave
 SIGNOFF PASS with 28 checks. Its drop is 0.483% of the slice's 0.5%, the
-least margin of any slice figure. The ECO stage found nothing to repair in
-any mode. The flow's own target of 150 ps for the slice's part of the
+least margin of any slice figure. The shift power run (random data, judged
+in the slice's func configuration) draws 16.3 mW and drops 0.205% on VDD
+and 0.206% on VSS. In the ECO stage the shift session added three cells
+and the capture session none. The func session's legalizing after slew
+repair moved 416 end caps by a site without touching any net, which a first
+sign-off read against a stale GDS (``gds/cells`` failed); the GDS was
+written again and the run repeated. The flow's own target of 150 ps for the slice's part of the
 scan_out paths was missed by 21 ps at placement (170 ps), which sign-off
 does not judge, since the slice's budget is half the period.

@@ -1,0 +1,87 @@
+Top closure on the 4:1 outline
+==============================
+
+The top was rebuilt on the 453.2 x 112.9 um outline with the reshaped
+slice (``make top``, four threads, eight in routing), class by class against
+the misses of the first routed top. Each section gives the tool's lines, the
+cause and the fix. The figures after are those of the closing sign-off run
+at the end of this record.
+
+Shift hold at the slices' scan ports
+------------------------------------
+
+First routed top, shift at FF::
+
+    fail hold/shift/FF: -0.14692 ns (at least 0), scan_in[13] to u_slice0/scan_in[2]; 91 of 7432 endpoints miss
+
+The flow timed every group on ``clk`` and never saw the group clocks of the
+shift SDC. A slice group's flops are inside the slice's timing view, so the
+budget of its scan ports counts from the group clock at the gate output, and
+the slice's ``scan_in`` needs about 330 ps of data delay at SS. Hold is now
+repaired per mode after the tree (``flow/lib/modes.tcl``: shift, then
+capture, each with its own SDC, then setup again on the flow's SDC) and again
+on the routed database (``flow/lib/eco.tcl``, one session per mode on
+extracted parasitics).
+
+That delay then broke the same ports in ``func`` and ``capture``, where the
+scan ports keep 40% of the core period::
+
+    5_eco_capture_before: setup wns -199.2 ps
+    5_eco_before:         setup wns -193.3 ps   (u_slice3/scan_in[2])
+
+With ``scan_en`` at 0 a ``scan_in`` port drives only the SI pin of its
+chain's first flop, which the chain trace of ``scripts/check_floorplan.tcl``
+shows in both levels, so those ports are false paths in ``func``,
+``capture`` and the flow's own SDC, with that reason written beside them.
+They keep their budgets and are timed in ``shift``.
+
+Register port clock in test modes
+---------------------------------
+
+::
+
+    fail port_skew/capture/SS/clk: 0.097458 ns (at most 0.04545), u_reg_port.address_q[6]$_DFF_P_/CLK
+
+The register port's tree hung on the test clock mux, whose test input was a
+leaf of the top's tree. ``flow/evm_top/clock.tcl`` now feeds that input from
+a ``BUFx12f`` at the top gate's output, ahead of the balancing stages, and
+adds delay stages until the register port's flops meet the mean of the top's
+other registers. The first try took the branch from the tree's root net, and
+the 140 um wire to the west end on that net made every top register 70 ps
+late. ``4_cts_balance.rpt`` of the closing run::
+
+    register port in test modes 468.0 ps
+    top registers 449.5 ps
+
+Clock-pin slew and signal slew
+------------------------------
+
+The first top's leaf clusters of 20 sinks over 50 um gave 76.7 ps at TT on
+26 pins against 60 ps. Clusters of 12 sinks within 30 um fixed it. The 14
+signal slew misses (up to 358.9 ps on placement repair buffers) were left by
+repair on estimated parasitics. Routing now repairs with a 15 ps slew margin,
+and the ECO's ``func`` session repairs slew on the extracted wires.
+
+Placement of the wide top
+-------------------------
+
+Two failures came from the width. Timing-driven global placement left a chain
+of about 90 repair buffers on ``scan_en`` (3.8 ns to slice 3), which the
+tree-wise rebuffering in ``flow/lib/place.tcl`` replaced with a 0.7 ns tree.
+Repeaters that routing's repair put over a slice stopped hold repair's own
+legalizing (``DPL-0036``), so they are legalized first.
+
+IR drop
+-------
+
+::
+
+    first layout, 7 columns:       fail drop/VSS: 2.9737 % (at most 1.9)
+    4:1, 8 columns, routed:        fail drop/VDD: 3.79 %, drop/VSS: 8.959 %
+
+Eight alternating columns gave both nets equal counts but left each end
+slice 95 um from its far net's nearest column, and the 1.6 um M8 pairs every
+10 um and two 1.6 um M9 straps a pad could not spread 210 mA per net at 2.9
+W/mm2. The grid now has nine columns (one of each net over every slice),
+2 um M8 straps alternating every 3 um, three 2 um M9 straps under each pad
+with sources across the pad, and M7 every 5.4 um.

@@ -49,6 +49,42 @@ Runs
      - 0
      - 0
      - 48,097 (365.0 x 131.8)
+   * - 4:1 slice, first route (:doc:`slice_outline`)
+     - ``evm_slice``
+     - routed, whole sign-off (routing, drc, ir failed)
+     - +86.3
+     - 0
+     - +10.2
+     - 0
+     - 5,921 Min_Area markers (lost patches)
+     - 6,962 (101.5 x 68.6)
+   * - 4:1 slice, signed off (:doc:`slice_outline`)
+     - ``evm_slice``
+     - routed, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - 4:1 top, eight bump columns (:doc:`top_closure`)
+     - ``evm_top``
+     - routed, probe of slack, clocks and ir
+     - -14.0
+     - -121
+     - -131.4 (shift, SS)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
+   * - 4:1 top, closing run (:doc:`top_closure`)
+     - ``evm_top``
+     - routed, whole sign-off (FAIL, 22 passed)
+     - -17.5
+     - -17.5
+     - -14.0 (shift, SS)
+     - 0
+     - 0 router; 256 M4.W.3 in the deck
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -85,3 +85,54 @@ slice 95 um from its far net's nearest column, and the 1.6 um M8 pairs every
 W/mm2. The grid now has nine columns (one of each net over every slice),
 2 um M8 straps alternating every 3 um, three 2 um M9 straps under each pad
 with sources across the pad, and M7 every 5.4 um.
+
+Closing run
+-----------
+
+``signoff run signoff/evm_top.toml --record`` on the rebuilt top gave SIGNOFF
+FAIL with 22 checks passed. Before is the first routed top on the old
+outline, after is this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup WNS at SS, func (ps)
+     - -10.8
+     - -17.5 (1 endpoint, lookup address into bank 0)
+   * - Hold WNS, capture (ps)
+     - -102.8
+     - passes
+   * - Hold WNS, shift (ps)
+     - -233.5 SS, -146.9 FF
+     - -14.0 SS (1 endpoint), passes at FF
+   * - Clock-pin slew at TT (ps)
+     - 76.7 on 26 pins
+     - passes
+   * - Register-port skew in capture (ps)
+     - 97.5
+     - 56.1
+   * - Slew misses
+     - 14
+     - 0
+   * - Drop at peak, VDD / VSS (%)
+     - passes / 2.97
+     - passes / 6.40
+   * - Flat skew at SS (ps)
+     - 186.1
+     - 139.1
+   * - Hold buffers, SLVT
+     - 0.61%, 0.82%
+     - 2.16%, 1.42%
+
+Still open, each in ``signoff/pending``. The register port now sits early in
+capture: the flow balances it against the top's own registers (468 ps),
+while sign-off's mean takes in the slices' flops too (491 ps). The VSS peak
+sits under the densest rows of the spine below slice 1 (the picture shows
+the cluster), where VDD passes, so it is local to that region's lower grid
+rather than to the bumps. The false path on ``scan_in`` needs its own
+``[[crossing]]`` entry, and the slice cell in the top's GDS does not match the
+slice's GDS (``gds/cells``), which stops LVS; both were seen only in this
+run. The flat skew of 139.1 ps at SS comes from the same balance target.

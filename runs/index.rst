@@ -168,3 +168,8 @@ Clean checkout
 ``.ci/run`` on a fresh clone of commit 0b49936 passed in 16 minutes (68 CPU
 minutes) and rebuilt the slice's final database, its timing views and the
 top's placed database bit for bit equal to those signed off above.
+
+``.ci/run`` on a fresh clone of commit 3f4e3df, with the 4:1 flow, the ECO
+stage and the bound check, passed in 24 minutes (94 CPU minutes), above the
+20 minutes aimed at, since the slice now runs its mode and ECO sessions in
+CI too.

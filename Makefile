@@ -133,13 +133,25 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/5_route
 
 # ECO on the routed database: hold in each test mode, then slew, hold and setup in func,
 # each on the wires as routed
+# The top first trims its clock latencies as routed (flow/evm_top/clock_eco.tcl).
+ECO_START_evm_slice := 5_route
+ECO_START_evm_top := 5_eco_clock
+
+$(TOP)/stamps/5_eco_clock: flow/evm_top/clock_eco.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
+    flow/evm_top/setup.tcl $(LIB_TCL) $(call MODE_SDC,evm_top) $(SLICE_VIEWS) $(TOP)/5_route.odb FORCE
+	$(stamp)
+
+$(TOP)/5_eco_clock.odb: $(TOP)/stamps/5_eco_clock
+	$(call run,evm_top,5_extract_route,STAGE=5_route $(OPENROAD) flow/lib/extract.tcl)
+	$(call run,evm_top,5_eco_clock,MODE=clock FROM=5_route TO=5_eco_clock $(OPENROAD) flow/lib/eco.tcl)
+
 $(BUILD)/%/stamps/5_eco: flow/lib/eco.tcl flow/lib/extract.tcl flow/%/setup.tcl $(LIB_TCL) $$(call MODE_SDC,$$*) \
-    $(BUILD)/%/5_route.odb FORCE
+    $(BUILD)/%/$$(ECO_START_$$*).odb FORCE
 	$(stamp)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/5_eco
-	$(call run,$*,5_extract_route,STAGE=5_route $(OPENROAD) flow/lib/extract.tcl)
-	$(call run,$*,5_eco_shift,MODE=shift FROM=5_route TO=5_eco_shift $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,$*,5_extract_start,STAGE=$(ECO_START_$*) $(OPENROAD) flow/lib/extract.tcl)
+	$(call run,$*,5_eco_shift,MODE=shift FROM=$(ECO_START_$*) TO=5_eco_shift $(OPENROAD) flow/lib/eco.tcl)
 	$(call run,$*,5_extract_shift,STAGE=5_eco_shift $(OPENROAD) flow/lib/extract.tcl)
 	$(call run,$*,5_eco_capture,MODE=capture FROM=5_eco_shift TO=5_eco_capture $(OPENROAD) flow/lib/eco.tcl)
 	$(call run,$*,5_extract_capture,STAGE=5_eco_capture $(OPENROAD) flow/lib/extract.tcl)
@@ -164,13 +176,22 @@ GDS_LEFS_evm_slice := $(KIT)/lef/fakeram_256x64.lef
 GDS_LEFS_evm_top := $(BANK_LEF) $(SLICE)/evm_slice.lef
 GDS_MERGE_evm_slice :=
 GDS_MERGE_evm_top := $(SLICE)/6_final.gds
+# The top's own vias are renamed in the DEF that it streams from, since the slice's GDS
+# defines cells of the same names.
+GDS_DEF_evm_slice := $(SLICE)/6_final.def
+GDS_DEF_evm_top := $(TOP)/6_final_stream.def
+GDS_STREAM_evm_slice :=
+GDS_STREAM_evm_top := $(GDS_DEF_evm_top)
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(GDS_MERGE_$$*) $$(GDS_LEFS_$$*)
+$(TOP)/6_final_stream.def: $(TOP)/6_final.odb flow/views/def_vias.tcl
+	tclsh flow/views/def_vias.tcl $(TOP)/6_final.def $@ evm_top_
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(GDS_STREAM_$$*) $$(GDS_MERGE_$$*) $$(GDS_LEFS_$$*)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
 	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS_$*)
 	$(call run,$*,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* \
-	  -rd in_def=$(BUILD)/$*/6_final.def -rd in_files='$(CELL_GDS) $(GDS_MERGE_$*)' \
+	  -rd in_def=$(GDS_DEF_$*) -rd in_files='$(CELL_GDS) $(GDS_MERGE_$*)' \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 

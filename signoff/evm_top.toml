@@ -124,3 +124,13 @@ scheme = "other"
 from = ["reg_rst_n", "rst_n"]
 modes = ["capture"]
 reason = "reset synchronizers are bypassed in test mode and the tester holds both resets static during capture"
+
+# With scan_en at 0 each scan_in port drives only the scan input of its chain's first flop,
+# which the scan mux then ignores, so these ports are false paths in both modes. A slice's
+# first flop is inside the slice, so the crossing ends at its scan_in pin.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan data is deselected by scan_en at 0 in func and capture, and is timed on the group clocks in shift"

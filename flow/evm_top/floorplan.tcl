@@ -176,8 +176,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The south halo is one row short of the keep-out, so that the straps still reach the rail
+# on top of the last row under a slice. With the full halo that rail (VSS) was fed only
+# along M1 and M2 from the channels, and dropped 45 mV at peak under slice 1.
+set south_halo [expr {$macro_keepout - 0.27}]
 define_pdn_grid -name slices -macro -cells evm_slice -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_keepout]
+  -halo [list $macro_keepout $south_halo $macro_keepout $macro_keepout]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The banks' M4 supply bars run north-south once the bank is turned, so the M6 straps

@@ -88,6 +88,10 @@ set scan_inner {u_reg_port.*}
 set route_threads 8
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set hold_margin 10
+# Shift hold on the routed wires keeps 30 ps. With 10 ps, one scan_in path into slice 3
+# came out 14 ps short at SS after the later sessions, and in shift every scan path has
+# over 200 ps of setup to spare.
+set shift_hold_margin 30
 # Fill comes in every threshold flavour, since a gap takes the implant of its neighbours.
 set fill_cells {}
 foreach vt {R L SL} {

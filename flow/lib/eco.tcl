@@ -14,11 +14,14 @@ read_timing_views $corners
 set_cell_restrictions
 set_parasitic_estimates
 
+# The clock session trims latencies by the level's own script, in capture, where every
+# register is on the core clock.
+set sdc_mode [expr {$mode eq "clock" ? "capture" : $mode}]
 set ::clock_tree_built 1
-set held [free_held_gates constraints/$design.$mode.sdc]
-read_sdc constraints/$design.$mode.sdc
+set held [free_held_gates constraints/$design.$sdc_mode.sdc]
+read_sdc constraints/$design.$sdc_mode.sdc
 set_propagated_clock [all_clocks]
-read_sdc constraints/$design.$mode.sdc
+read_sdc constraints/$design.$sdc_mode.sdc
 # parasitics of the routed wires, extracted in a session of their own
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$::env(FROM).spef
@@ -39,15 +42,24 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-restrict_fast_cells 1
-if {$mode eq "func"} {
-  repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement -max_displacement {1000 200}
-}
-repair_timing -hold -hold_margin $hold_margin
-restrict_fast_cells 0
-if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -skip_last_gasp
+if {$mode eq "clock"} {
+  source [file join flow $design clock_eco.tcl]
+} else {
+  restrict_fast_cells 1
+  if {$mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement -max_displacement {1000 200}
+  }
+  # A level may keep more hold margin in shift, where scan paths have setup to spare.
+  set margin $hold_margin
+  if {$mode eq "shift" && [info exists shift_hold_margin]} {
+    set margin $shift_hold_margin
+  }
+  repair_timing -hold -hold_margin $margin
+  restrict_fast_cells 0
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 5 -skip_last_gasp
+  }
 }
 
 # Unchanged cells are locked, so that legalizing moves only the new and resized ones.

@@ -302,6 +302,19 @@ stages on the mux's test input until they match. ``4_cts_balance.rpt`` gives
 the arrivals of each build, and the skew across the hierarchy is measured
 flat on both levels' netlists and parasitics by ``scripts/clock_skew``.
 
+That balance rests on estimated wires. Once routed, the long trunk and branch
+wires came out faster than their estimate and the leaf nets slower, so the
+slices arrived 10 to 40 ps and the register port 50 ps ahead of the top's
+registers, and the tool's own small tree for the banks left bank 0 100 ps
+early. The first session of the top's ECO (``flow/evm_top/clock_eco.tcl``)
+therefore measures every group again on the extracted wires and adds delay
+where a group is early: at a slice gate's output, at the test clock mux, and
+at the input of the buffer that drives a bank's clock pin, so that the long
+wire to the pin keeps its route. A bank's clock is set where the worst setup
+slack into it and out of it are equal. Stages are counted one at a time on
+estimated wires, because a stage at a gate also takes the gate's long output
+wire off the gate, and ``5_eco_clock_trim.rpt`` gives the figures.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -408,6 +421,12 @@ allows, 2 um at 1 um spacing. M8 alternates VDD and VSS every 3 um and carries
 the current across to the columns, and three M9 straps under each 16 um pad
 carry it along the column to the bump. M7 pairs every 5.4 um join M8 to the
 top's own grid and to the slices' M6 pins.
+
+The top's M5 and M6 straps stop at a halo around each slice. Its south side
+is one row shorter than the 1.08 um keep-out of the rows, so that the straps
+still reach the rail on top of the last row under a slice. With the full
+halo that rail, a VSS rail, was fed only along M1 and M2 from the channels,
+and it dropped 45 mV (6.4%) under slice 1 while VDD passed.
 
 The limit of 3% static drop at 1.25 times peak is 2.4% at peak, split as
 1.9% at the top and 0.5% in a slice, since the two drops add. Peak is the

@@ -54,15 +54,18 @@ proc group_arrivals {} {
 # branch wires are faster than that estimate and the leaf nets slower, which left the
 # slices 10 to 40 ps and the register port 50 ps ahead of the top's registers. Only delay
 # can be added, so the early groups are brought to the latest of the top and the slices.
-# The register port is measured against the top's registers, and a stage at the top's
-# root delays it as much.
+# A stage at the top's root delays the register port as much as the top's registers.
 set routed [group_arrivals]
 set latest [tcl::mathfunc::max {*}[lmap name {top slice0 slice1 slice2 slice3} {dict get $routed $name}]]
 set needed [dict create]
 foreach name {top slice0 slice1 slice2 slice3} {
   dict set needed $name [expr {$latest - [dict get $routed $name]}]
 }
-dict set needed register_port [expr {[dict get $routed top] - [dict get $routed register_port]}]
+# The register port's paths into the core are the longest that start at its flops, and
+# they are timed at speed in capture, so its flops are set 25 ps ahead of the top's, well
+# inside the window of 45 ps that port registers have around the mean.
+set port_lead 25e-12
+dict set needed register_port [expr {[dict get $routed top] - $port_lead - [dict get $routed register_port]}]
 
 # A bank's clock is set where the worst setup slack into the bank and out of it are equal,
 # since delay d at its clock moves d from one to the other.

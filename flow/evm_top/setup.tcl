@@ -88,10 +88,17 @@ set scan_inner {u_reg_port.*}
 set route_threads 8
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set hold_margin 10
-# Shift hold on the routed wires keeps 30 ps. With 10 ps, one scan_in path into slice 3
-# came out 14 ps short at SS after the later sessions, and in shift every scan path has
-# over 200 ps of setup to spare.
-set shift_hold_margin 30
+# On the routed wires the scan_in paths into the slices keep 20 ps more hold margin in
+# shift: with the common 10 ps, one came out 14 ps short at SS after the later sessions.
+# A 30 ps margin on every shift path instead put 2,060 hold buffers on shared nets, and
+# func setup lost up to 17 ps through them.
+set scan_in_hold_extra 20
+# The routed ECO repairs setup in capture too, since paths from the register port into
+# the core are timed at speed only there, and keeps more setup and slew margin than the
+# slice, since the router's patches on the top moved setup by up to 22 ps and slew by 18.
+set eco_capture_setup 1
+set eco_setup_margin 15
+set eco_slew_margin 20
 # Fill comes in every threshold flavour, since a gap takes the implant of its neighbours.
 set fill_cells {}
 foreach vt {R L SL} {

@@ -45,20 +45,38 @@ global_route -start_incremental
 if {$mode eq "clock"} {
   source [file join flow $design clock_eco.tcl]
 } else {
+  # margins that a level may raise in its setup
+  set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
+  set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 10}]
+  set setup_modes [expr {[info exists eco_capture_setup] && $eco_capture_setup ? {func capture} : {func}}]
+
+  # Extra hold margin on the scan inputs of a level's slices, by a smaller minimum input
+  # delay in this session only.
+  if {$mode eq "shift" && [info exists scan_in_hold_extra]} {
+    foreach slice [macros_of evm_slice] {
+      set name [$slice getName]
+      set ports {}
+      foreach port [get_ports scan_in*] {
+        set path [find_timing_paths -from $port -path_delay min]
+        if {[string match $name/scan_in* [get_full_name [get_property $path endpoint]]]} {
+          lappend ports $port
+        }
+      }
+      set group [string map {u_slice shift_slice} $name]
+      set_input_delay {*}[at_mean_arrival $group] -min [expr {-$scan_in_hold_extra}] $ports
+      puts "$name: [llength $ports] scan inputs with [format %.0f $scan_in_hold_extra] ps more hold margin"
+    }
+  }
+
   restrict_fast_cells 1
   if {$mode eq "func"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $slew_margin -cap_margin 10
     detailed_placement -max_displacement {1000 200}
   }
-  # A level may keep more hold margin in shift, where scan paths have setup to spare.
-  set margin $hold_margin
-  if {$mode eq "shift" && [info exists shift_hold_margin]} {
-    set margin $shift_hold_margin
-  }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $hold_margin
   restrict_fast_cells 0
-  if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 5 -skip_last_gasp
+  if {$mode in $setup_modes} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   }
 }
 

@@ -21,7 +21,7 @@ PACKAGE := rtl/evm_pkg.sv
 SLICE_VIEWS := $(SLICE)/evm_slice.lef $(foreach corner,ss ff tt,$(SLICE)/evm_slice_$(corner).lib)
 
 .PHONY: all slice top synth floorplan global_place place cts route final gds abstract handoff ci \
-  check_floorplan test signoff pictures clean FORCE
+  check_floorplan test signoff signoff_slice signoff_top pictures clean FORCE
 
 all: slice top abstract
 
@@ -237,14 +237,28 @@ handoff: $(SLICE)/6_final.gds $(TOP)/6_final.gds $(SLICE_VIEWS) $(TOP_VIEWS)
 # 909 ps, so its shift workload is judged in its func configuration, whose clock that is.
 SHIFT_POWER := -D power_test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 
-signoff: handoff
-	@status=0; \
+# Each level's runs leave their status in build/signoff/status, and the own checks and
+# the read-back follow once both are done. With make -j2 the slice is signed off while
+# the top is built.
+STATUS := $(BUILD)/signoff/status
+
+signoff_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
+	@mkdir -p $(STATUS); status=0; \
 	$(SIGNOFF) signoff/evm_slice.toml || status=1; \
 	$(SIGNOFF) signoff/evm_slice.toml --only power,ir $(SHIFT_POWER) -D power_mode=func \
 	  --out $(BUILD)/signoff/evm_slice_shift_power || status=1; \
+	echo $$status > $(STATUS)/evm_slice
+
+# The top's check of its levels reads the slice's run, so the slice goes first.
+signoff_top: handoff signoff_slice
+	@mkdir -p $(STATUS); status=0; \
 	$(SIGNOFF) signoff/evm_top.toml || status=1; \
 	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
 	  --out $(BUILD)/signoff/evm_top_shift_power || status=1; \
+	echo $$status > $(STATUS)/evm_top
+
+signoff: signoff_top
+	@status=$$(cat $(STATUS)/evm_slice $(STATUS)/evm_top | sort -n | tail -1); \
 	scripts/own_checks || status=1; \
 	scripts/handoff_readback --handoff $(HANDOFF) --signoff $(BUILD)/signoff || status=1; \
 	exit $$status

@@ -519,11 +519,12 @@ Supplies and bumps
 ------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``. A slice has M1 and M2
-rails and M5 and M6 straps, and the top adds M7 straps over the whole die,
-M8 across it and M9 under the bumps. Package bumps stand at 50 um pitch in
-eight columns of two, centred on the die, with the columns alternating VDD
-and VSS, so each slice has one VDD and one VSS column over it. Each bump's
-16 um pad feeds two M9 straps.
+rails and M3, M5 and M6 straps, and the top adds M7 straps over the whole
+die, M8 across it and M9 under the bumps. Package bumps stand at 50 um pitch
+in nine columns of two, with the columns alternating VDD and VSS from VDD at
+x 26.584 um, so each slice has one VDD and one VSS column over it and the
+fifth VDD column stands in the channel between slices 1 and 2. Each bump's
+16 um pad feeds three 2 um M9 straps, 6 um apart.
 
 .. figure-source: flow/evm_top/bumps.toml, doc/plan.rst, Power grid and IR drop
 
@@ -534,18 +535,14 @@ and VSS, so each slice has one VDD and one VSS column over it. Each bump's
      - Net
      - x of the column centres (um)
      - y of the bump centres (um)
-   * - 1, 3, 5, 7
+   * - 1, 3, 5, 7, 9
      - ``VDD``
-     - 51.584, 151.584, 251.584, 351.584
+     - 26.584, 126.584, 226.584, 326.584, 426.584
      - 31.43, 81.43
    * - 2, 4, 6, 8
      - ``VSS``
-     - 101.584, 201.584, 301.584, 401.584
+     - 76.584, 176.584, 276.584, 376.584
      - 31.43, 81.43
-
-These positions are for the planned 453.168 x 112.86 um outline. The last
-complete build still has the earlier 365.04 x 131.76 um die with seven
-columns of three bumps, four VDD and three VSS.
 
 The supply pins of the abstracts are listed below as the LEFs give them. In
 the last complete build the slice's pins are its M6 straps, but the top's are

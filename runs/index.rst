@@ -85,6 +85,15 @@ Runs
      - 0
      - 0 router; 256 M4.W.3 in the deck
      - 51,145 (453.2 x 112.9)
+   * - 4:1 top, clock trim and VSS rail, commit a9bd221 (:doc:`top_closure`)
+     - ``evm_top``
+     - routed, whole sign-off (FAIL, 22 passed)
+     - -57.2 (capture), -17.1 (func)
+     - -117.5 (capture)
+     - +22.3 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -136,3 +136,87 @@ rather than to the bumps. The false path on ``scan_in`` needs its own
 ``[[crossing]]`` entry, and the slice cell in the top's GDS does not match the
 slice's GDS (``gds/cells``), which stops LVS; both were seen only in this
 run. The flat skew of 139.1 ps at SS comes from the same balance target.
+
+Second pass
+-----------
+
+Three classes of the closing run had one cause each, and the run of commit
+a9bd221 took them out.
+
+**The slice cell in the top's GDS.** An XOR of the slice cell in the top's
+GDS against the slice's own GDS differed only on M4, in 244 shapes of 0.096 x
+0.288 um. Both DEFs define a pdngen via named ``VIA45_5_1_58_58``, the top's
+with a 0.096 um M4 enclosure and the slice's with 0.046 um, and KLayout makes
+one cell of each name, so the merge drew both enclosures into the slice's via
+cell. That is also where the 256 ``M4.W.3`` markers sat ("M4 vertical width
+may not be an even integer multiple of its minimum width"). The top now
+streams from a copy of its DEF with its own vias renamed
+(``flow/views/def_vias.tcl``). Restreamed that way, the closing run's layout
+passed drc and lvs (a probe with ``--only``), and LVS was traced for the
+first time on the 4:1 top.
+
+**VSS drop in the spine.** The drop map showed one bad rail only::
+
+    VSS, x 150 to 190 um: rail at y 42.93 um  36 to 45 mV; every rail below it 5 mV at most
+    VDD, same window:     every rail 6 mV at most
+
+The slices' grid halo of 1.08 um cut the core's M5 straps exactly at that
+rail, which tops the last row under each slice, so it was fed only along M1
+and M2 from the channels. The halo's south side is now one row shorter, and
+the rail has 54 vias to M5 under slice 1.
+
+**Clock balance as routed.** The balance of the tree stage rests on estimated
+wires. Measured again on the extracted parasitics of the closing run (SS,
+mid of early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - After the tree, estimated (ps)
+     - Routed (ps)
+   * - Top registers
+     - 476.0
+     - 493.1
+   * - Slices (clk pin plus view insertion)
+     - 445.9 to 461.4
+     - 450.1 to 480.7
+   * - Register port, capture
+     - 485.7
+     - 444.4
+   * - Bank 0, bank 1 clock pins
+     - 448.2, 454.4
+     - 392.2, 463.3
+
+The long trunk and branch wires are faster than their estimate and the leaf
+nets slower, and the tool's small tree for the banks ends in a 134 um wire to
+bank 0's pin. Global-route parasitics were no better (top 510.1, bank 1 531.3).
+The ECO now opens with a clock session (``flow/evm_top/clock_eco.tcl``) that
+measures each group on the routed wires, brings the slices to the top's
+registers, sets the register port 25 ps ahead of them and each bank's clock
+where its worst setup slack in and out are equal, and counts the stages one
+at a time on estimated wires. On the closing run's database the estimated
+gains of the slices and the register port came within 3 ps of the routed
+ones, but a stage on a bank's long pin wire did not (33 ps estimated, 106 ps
+routed), so banks take their stages at the input of the buffer that drives
+that wire, which keeps its route. After the session of a9bd221, routed: top
+493.9 ps, slices 491.1 to 502.3 ps, bank 0 438.0 ps, bank 1 478.2 ps.
+
+**The run of a9bd221.** It passed crossings (with the ``scan_in`` entry),
+clocks, ir (VDD 1.50%, VSS 1.43%), drc and lvs, and missed::
+
+    fail setup/func/SS: -0.017091 ns (at least 0), fb_dest[0] to u_dispatch.fb_ready_q$_SDFF_PN0_/D; 6 of 7407 endpoints miss
+    fail setup/capture/SS: -0.057177 ns (at least 0), u_reg_port.held_address_q[4]$_DFFE_PP_/QN to u_regs.rsp_rdata_q[1]$_SDFFE_PN0P_/D; 8 of 7403 endpoints miss
+    fail slew/func/SS: 1 pins over; worst u_generator.notice_value[4]$_DFF_P_/D 0.3384 ns (at most 0.32)
+
+Its shift session had kept 30 ps of hold margin on every shift path, to cover
+the 14 ps miss of the closing run, and put 2,060 hold buffers on nets that
+functional paths share (two on ``fb_dest[0]``, one after
+``notice_retired[2]``). The margin is the common 10 ps again, and only the
+slices' scan inputs get 20 ps more, by a smaller minimum input delay in that
+session. The capture miss is the register port's read path into the core,
+which is timed at speed only in capture, where the ECO repaired hold alone.
+The ECO now repairs setup in capture too, and at the top keeps 15 ps of setup
+margin and 20 ps of slew margin, since the router's patches moved setup by up
+to 22 ps and slew by 18 ps. With the register port trimmed to sit ahead of
+the top, that path also gains about 35 ps of clock.

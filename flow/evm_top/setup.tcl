@@ -99,6 +99,9 @@ set scan_in_hold_extra 20
 set eco_capture_setup 1
 set eco_setup_margin 15
 set eco_slew_margin 20
+# Removing a buffer on the routed top stopped setup repair with RSZ-0074 (a net whose
+# global route reached 1 of its 10 pins), so the top's ECO sizes and swaps only.
+set eco_setup_options {-skip_buffer_removal}
 # Fill comes in every threshold flavour, since a gap takes the implant of its neighbours.
 set fill_cells {}
 foreach vt {R L SL} {

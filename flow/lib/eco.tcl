@@ -49,6 +49,7 @@ if {$mode eq "clock"} {
   set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
   set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 10}]
   set setup_modes [expr {[info exists eco_capture_setup] && $eco_capture_setup ? {func capture} : {func}}]
+  set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : {}}]
 
   # Extra hold margin on the scan inputs of a level's slices, by a smaller minimum input
   # delay in this session only.
@@ -76,7 +77,7 @@ if {$mode eq "clock"} {
   repair_timing -hold -hold_margin $hold_margin
   restrict_fast_cells 0
   if {$mode in $setup_modes} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_options
   }
 }
 

@@ -80,7 +80,7 @@ platform in `$FLOW_HOME/platforms/asap7`.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
   standalone SDCs of each mode and corner (`scripts/resolve_sdc`, checked
   against the originals) and the chain tables to `build/handoff/`.
-- `make signoff` rebuilds both levels from a clean checkout, runs `signoff`
+- `make -j2 signoff` rebuilds both levels from a clean checkout, runs `signoff`
   whole on each, the shift power and drop run of each, `scripts/own_checks`
   (scan flush, four-state simulation, flat timing, skew across the hierarchy,
   cell mix, floorplan and scan targets) and reads the hand-off views back

@@ -11,13 +11,10 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-The figures below come from the last complete build and its sign-off runs.
-The outline is changing to a 4:1 strip (the top at about 453.2 x 112.9 um
-and the slice at 101.52 x 68.58 um), so every outline, pin, timing and drop
-figure will change with the release build. The tables marked as generated
-are rewritten by ``scripts/integration_tables`` from the hand-off LEFs and
-the sign-off reports, and every other figure carries a ``figure-source``
-comment that names where it was taken from.
+The figures below come from the release build and its sign-off runs. The
+tables marked as generated are rewritten by ``scripts/integration_tables``
+from the hand-off LEFs and the sign-off reports, and every other figure
+carries a ``figure-source`` comment that names where it was taken from.
 
 Hand-off views
 --------------

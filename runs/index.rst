@@ -94,6 +94,24 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - 4:1 top, ECO with capture setup, flow of commit de1266f (:doc:`top_closure`)
+     - ``evm_top``
+     - routed, whole sign-off, recorded (FAIL, 28 passed, slack failed)
+     - -32.9 (func), -29.0 (capture)
+     - -56.1 (func), -50.3 (capture)
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
+   * - clean checkout of commit de1266f, ``make -j2 signoff`` (:doc:`top_closure`)
+     - ``evm_slice``
+     - SIGNOFF PASS and shift power run; stopped during the top's routing
+     - +85.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -218,5 +218,46 @@ session. The capture miss is the register port's read path into the core,
 which is timed at speed only in capture, where the ECO repaired hold alone.
 The ECO now repairs setup in capture too, and at the top keeps 15 ps of setup
 margin and 20 ps of slew margin, since the router's patches moved setup by up
-to 22 ps and slew by 18 ps. With the register port trimmed to sit ahead of
-the top, that path also gains about 35 ps of clock.
+to 22 ps and slew by 18 ps. The register port is trimmed to sit 25 ps ahead
+of the top, which gives that path back most of the clock it had.
+
+The first capture session with setup repair stopped on its first move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'gain5118/Y' and net 'net5107' at grid (224295, 22515): found route to 1 pins, expected 10
+
+It stopped the same way with a full global route ahead of it, with the
+guides cleared, and with placement estimates as the source, each tried on
+the same database. It came from the buffer removal move alone: with
+``-skip_buffer_removal`` the repair took capture setup from -12.7 to +16.1 ps
+(estimated) with 19 threshold swaps and 7 pin swaps, so the top's ECO sizes
+and swaps only.
+
+**The run of the rebuilt ECO (486d44c flow, with setup repair in capture
+without buffer removal).** ``signoff run signoff/evm_top.toml --record``
+gave SIGNOFF FAIL with 28 checks passed: every check but ``slack`` passes,
+electrical and clocks included (register-port skew 36.4 ps in capture, the
+worst port register 36.4 ps from the mean; clock-pin slew 52.0 ps at TT).
+Both misses are one path, the core reset's synchronous tree::
+
+    fail setup/func/SS: -0.032852 ns (at least 0), u_core_reset.u_sync.stage2_q$_DFF_PN0_/QN to u_dispatch.u_reorder_buffer.head[4]$_SDFF_PN0_/D; 4 of 7407 endpoints miss
+    fail setup/capture/SS: -0.029027 ns (at least 0), rst_n to u_dispatch.u_reorder_buffer.head[4]$_SDFF_PN0_/D; 4 of 7403 endpoints miss
+
+The func session's slew repair (20 ps margin) had put ``wire9683``, a
+``BUFx2`` in low Vt, on that tree. Estimated, the session ended at +16.1 ps;
+routed, the buffer drives 36 fF at 241 ps of slew and takes 101 ps, and the
+AND behind it 142 ps. A second func session on the wires that the first
+one patched was tried by hand on that database. Its slew repair put a second
+``BUFx2`` in low Vt (``wire9729``, 22.8 fF at 152 ps of slew) behind the
+first, its setup repair again ended at +15.9 ps estimated, and the routed
+result was worse (flow report at SS: -43.3 ps against -32.9 ps), so it was
+not kept in the flow.
+
+Still open: the setup of the core reset's tree after the ECO. The cause is
+the ECO's slew repair, which buffers long routed nets with the weakest
+buffers and judges them on estimated wires. The next step is an ECO slew
+repair at the sign-off limit without extra margin, with the low-drive
+buffers kept out of it, and an upsizing pass on the buffers of that tree
+judged on the extracted wires. The release run from a clean checkout has
+not been made. One started at commit de1266f signed the slice off (SIGNOFF
+PASS, 28 checks, and its shift power run) and was stopped during the top's
+routing, once the same flow's build in the working tree had shown this miss.

@@ -17,43 +17,49 @@ holds the notes for chip integration.
 
 ## Status
 
-Both levels are routed to GDS on the 4:1 outline and `signoff` has run whole
-on both, on the databases that the flow of commit cdf987b builds. The slice is
-signed off (SIGNOFF PASS, 28 checks). The top is not: its closing run gives
-SIGNOFF FAIL with 22 checks passed, and misses two single-endpoint timing
-paths (-17.5 ps setup, -14.0 ps shift hold), port skew of the register port
-in capture, the VSS drop in the spine, a crossing entry for the scan inputs
-and the slice cell's match in the top's GDS. Every miss stands in
-`signoff/pending` with its figure, and `runs/top_closure.rst` records the
-closure work. The release run from a clean checkout has not been made.
+Both levels are routed to GDS on the 4:1 outline, and `signoff` has run whole
+on both. The slice is signed off (SIGNOFF PASS, 28 checks, on the databases
+of commit cdf987b's flow, and again in a run from a clean checkout of commit
+de1266f). The top is not signed off. On databases built stage by stage in
+the working tree with the flow of commit de1266f, its run gives SIGNOFF FAIL
+with 28 checks passed and one failed, `slack`. Setup misses by 32.9 ps in
+func and 29.0 ps in capture at SS on 4 endpoints, all behind one weak buffer
+that the ECO's slew repair put on the core reset's tree. Every other check
+passes, among them hold in every mode and corner, clocks, electrical,
+crossings, IR drop, DRC and LVS. The misses stand in `signoff/pending` with
+their figures, and `runs/top_closure.rst` records the closure work and the
+next step. The release run from a clean checkout has not been made, so there
+is no release yet.
 
 | Target | Slice | Top | Run |
 |---|---|---|---|
-| Setup at SS, 909 ps | +85.7 ps | -17.5 ps func and capture (1 endpoint), shift +244.8 ps | sign-off `slack` |
-| Hold at FF | +10.7 ps | passes in func and capture; shift -14.0 ps at SS (1 endpoint) | sign-off `slack` |
+| Setup at SS, 909 ps | +85.7 ps | -32.9 ps func, -29.0 ps capture (4 endpoints, core reset tree), shift +248.4 ps | sign-off `slack` |
+| Hold at FF | +10.7 ps | +10.0 ps; every mode passes at SS and FF | sign-off `slack` |
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
-| Clock-pin slew at TT, 60 ps | 15.7 ps | passes | sign-off `clocks` |
-| Port-register skew, 45.5 ps | 10.4 ps | 56.1 ps in capture (register port) | sign-off `clocks` |
-| Skew across the hierarchy, 100 ps | | 139.1 ps SS, 76.9 ps FF | `scripts/clock_skew` |
-| Flat timing | | setup -28.8 ps func SS; hold passes | `scripts/flat_timing` |
-| Static drop at peak, 0.5% slice, 1.9% top | 0.48% func, 0.21% shift | VDD passes; VSS 6.40% (spine) | sign-off `ir`, power runs |
-| Hold buffers under 8% of cell area | 2.60% | 2.16% | `scripts/cell_mix.tcl` |
-| SLVT at most 25% of cells | 0.11% | 1.42% | `scripts/cell_mix.tcl` |
+| Clock-pin slew at TT, 60 ps | 15.7 ps | 52.0 ps | sign-off `clocks` |
+| Port-register skew, 45.5 ps | 10.4 ps | 36.4 ps | sign-off `clocks` |
+| Skew across the hierarchy, 100 ps | 24.2 ps | see `signoff/pending` | `scripts/clock_skew` |
+| Flat timing | passes | not run on this build | `scripts/flat_timing` |
+| Static drop at peak, 0.5% slice, 1.9% top | 0.48% func, 0.21% shift | 1.50% VDD, 1.43% VSS in func | sign-off `ir`, power runs |
+| Hold buffers under 8% of cell area | 2.60% | 2.16% (commit cdf987b) | `scripts/cell_mix.tcl` |
+| SLVT at most 25% of cells | 0.11% | 1.42% (commit cdf987b) | `scripts/cell_mix.tcl` |
 | Slice utilization 53% | 52.8% at the floorplan | | `scripts/check_floorplan.tcl` |
 | 4:1 strip, channels at most 12 um | | 4.02:1 (453.2 x 112.9 um), 11.66 um channels, 11.8 um spine | `scripts/check_floorplan.tcl` |
 | At most 24 chains, within 10% | 3 of 308 to 309 | 11 of 322; 23 in all | `scripts/check_floorplan.tcl` |
-| 0011 flush through every chain | 3 of 3 | 23 of 23 | `scripts/scan_shift_sim` |
+| 0011 flush through every chain | 3 of 3 | 23 of 23 (commit cdf987b) | `scripts/scan_shift_sim` |
 | BIST on the final netlist, faults found | passes | passes, five faulty SRAMs each found | sign-off `gatesim`, bench `bist` |
 | Mutants, 85% (control 70%) | 27 of 30, control 17 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` |
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
 Outlines: the slice is 101.52 x 68.58 um (6,962 um2) and the top 453.168 x
-112.86 um (51,145 um2). Figures come from the sign-off runs (`signoff run
-signoff/LEVEL.toml --record`, in `runs/signoff.csv`) and `scripts/own_checks`
-at commit cdf987b; timing and power that rest on the SRAMs' typical-only views
-are estimates. The top's drop counts each slice at its own run's 29.2 mW.
+112.86 um (51,145 um2). The top's figures come from `signoff run
+signoff/evm_top.toml --record` on the build of commit de1266f's flow (in
+`runs/signoff.csv`), and the slice's from its recorded run at commit cdf987b,
+which the clean-checkout run of de1266f matched; own-check figures name
+their commit where they are older. Timing and power that rest on the SRAMs'
+typical-only views are estimates. The top's drop counts each slice at its own run's 29.2 mW.
 
 The banks' LEF is a run-time copy of the kit's (`flow/views/bank_lef.tcl`):
 turned east-west, the kit's view gives the banks' pins no access point, so the

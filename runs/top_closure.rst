@@ -252,6 +252,12 @@ first, its setup repair again ended at +15.9 ps estimated, and the routed
 result was worse (flow report at SS: -43.3 ps against -32.9 ps), so it was
 not kept in the flow.
 
+``scripts/clock_skew`` on that database (the clock trim of the ECO, and a
+second func session that changed five data cells and no clock cell) passes
+in every mode: 94.2 ps at SS, from bank 0's clock pin (467.1 ps) to a flop of
+the insert queue (561.3 ps), and 62.5 ps at FF, against 139.1 ps and 76.9 ps
+in the closing run.
+
 Still open: the setup of the core reset's tree after the ECO. The cause is
 the ECO's slew repair, which buffers long routed nets with the weakest
 buffers and judges them on estimated wires. The next step is an ECO slew

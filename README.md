@@ -39,7 +39,7 @@ is no release yet.
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
 | Clock-pin slew at TT, 60 ps | 15.7 ps | 52.0 ps | sign-off `clocks` |
 | Port-register skew, 45.5 ps | 10.4 ps | 36.4 ps | sign-off `clocks` |
-| Skew across the hierarchy, 100 ps | 24.2 ps | see `signoff/pending` | `scripts/clock_skew` |
+| Skew across the hierarchy, 100 ps | 24.2 ps | 94.2 ps SS, 62.5 ps FF, every mode | `scripts/clock_skew` |
 | Flat timing | passes | not run on this build | `scripts/flat_timing` |
 | Static drop at peak, 0.5% slice, 1.9% top | 0.48% func, 0.21% shift | 1.50% VDD, 1.43% VSS in func | sign-off `ir`, power runs |
 | Hold buffers under 8% of cell area | 2.60% | 2.16% (commit cdf987b) | `scripts/cell_mix.tcl` |

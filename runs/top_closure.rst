@@ -259,11 +259,14 @@ the insert queue (561.3 ps), and 62.5 ps at FF, against 139.1 ps and 76.9 ps
 in the closing run.
 
 Still open: the setup of the core reset's tree after the ECO. The cause is
-the ECO's slew repair, which buffers long routed nets with the weakest
-buffers and judges them on estimated wires. The next step is an ECO slew
-repair at the sign-off limit without extra margin, with the low-drive
-buffers kept out of it, and an upsizing pass on the buffers of that tree
-judged on the extracted wires. The release run from a clean checkout has
+the ECO's slew repair, which buffers long routed nets and judges them on
+estimated wires. A func session with ``BUFx2`` and ``BUFx3`` kept out of
+that repair, also tried by hand, gave ``wire9683`` a ``BUFx4f`` that still
+drives 37.7 fF at 160 ps of slew to an AND 185 ps away (flow report at SS:
+-40.0 ps), so it was not kept either. The buffer stands far from its three
+loads, so the next step is to place the slew repair's buffers at the loads'
+centre, or to leave the reset tree out of the ECO's slew repair and repair
+its routed nets for setup with the extracted wires. The release run from a clean checkout has
 not been made. One started at commit de1266f signed the slice off (SIGNOFF
 PASS, 28 checks, and its shift power run) and was stopped during the top's
 routing, once the same flow's build in the working tree had shown this miss.

@@ -133,9 +133,13 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/5_route
 
 # ECO on the routed database: hold in each test mode, then slew, hold and setup in func,
 # each on the wires as routed
-# The top first trims its clock latencies as routed (flow/evm_top/clock_eco.tcl).
+# The top first trims its clock latencies as routed (flow/evm_top/clock_eco.tcl), and
+# ends with a setup session on the wires that the func session patched, which only
+# resizes and swaps cells: the func session's slew repair put a BUFx2 on the core reset's
+# tree, whose routed net cost 49 ps of setup that its estimate did not show.
 ECO_START_evm_slice := 5_route
 ECO_START_evm_top := 5_eco_clock
+ECO_SETUP_evm_top := 1
 
 $(TOP)/stamps/5_eco_clock: flow/evm_top/clock_eco.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
     flow/evm_top/setup.tcl $(LIB_TCL) $(call MODE_SDC,evm_top) $(SLICE_VIEWS) $(TOP)/5_route.odb FORCE
@@ -156,6 +160,8 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/5_eco
 	$(call run,$*,5_eco_capture,MODE=capture FROM=5_eco_shift TO=5_eco_capture $(OPENROAD) flow/lib/eco.tcl)
 	$(call run,$*,5_extract_capture,STAGE=5_eco_capture $(OPENROAD) flow/lib/extract.tcl)
 	$(call run,$*,5_eco,MODE=func FROM=5_eco_capture TO=5_eco $(OPENROAD) flow/lib/eco.tcl)
+	$(if $(ECO_SETUP_$*),$(call run,$*,5_extract_func,STAGE=5_eco $(OPENROAD) flow/lib/extract.tcl))
+	$(if $(ECO_SETUP_$*),$(call run,$*,5_eco_setup,MODE=setup FROM=5_eco TO=5_eco $(OPENROAD) flow/lib/eco.tcl))
 
 # final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/6_final: flow/lib/final.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \

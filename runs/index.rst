@@ -103,6 +103,15 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - 4:1 top, ECO ending with a setup session (:doc:`top_closure`)
+     - ``evm_top``
+     - routed, whole sign-off (SIGNOFF PASS, 30 passed; figures recorded)
+     - +1.4
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
    * - clean checkout of commit de1266f, ``make -j2 signoff`` (:doc:`top_closure`)
      - ``evm_slice``
      - SIGNOFF PASS and shift power run; stopped during the top's routing
@@ -200,3 +209,7 @@ top's placed database bit for bit equal to those signed off above.
 stage and the bound check, passed in 24 minutes (94 CPU minutes), above the
 20 minutes aimed at, since the slice now runs its mode and ECO sessions in
 CI too.
+
+``.ci/run`` on a fresh clone of commit 97744ad, with the top's new grid halo
+in its floorplan and placement, passed in 27 minutes, beside a routing run
+of the top on the same machine.

@@ -81,16 +81,16 @@ evm_top,bench_steady_cycles,12000
 evm_top,bench_steady_end_ns,19068
 evm_top,bench_steady_start_ns,8150
 evm_top,bench_window_case_cycles,40
-evm_top,cell_area_um2,3789.6
+evm_top,cell_area_um2,3789.62
 evm_top,core_area_um2,50899.8
 evm_top,die_area_um2,51144.5
 evm_top,excepted_endpoints,3342
 evm_top,exceptions,19
-evm_top,hold_slack_ns,0.009971
+evm_top,hold_slack_ns,0.010134
 evm_top,max_delays_ns,15.454
 evm_top,period_ns,0.909
 evm_top,power_mw,146.848
-evm_top,setup_slack_ns,-0.032852
+evm_top,setup_slack_ns,0.001372
 evm_top,synth_cells,21073
 evm_top,timed_endpoints,22528
-evm_top,wire_length_um,305883
+evm_top,wire_length_um,305882

@@ -258,15 +258,68 @@ in every mode: 94.2 ps at SS, from bank 0's clock pin (467.1 ps) to a flop of
 the insert queue (561.3 ps), and 62.5 ps at FF, against 139.1 ps and 76.9 ps
 in the closing run.
 
-Still open: the setup of the core reset's tree after the ECO. The cause is
-the ECO's slew repair, which buffers long routed nets and judges them on
-estimated wires. A func session with ``BUFx2`` and ``BUFx3`` kept out of
-that repair, also tried by hand, gave ``wire9683`` a ``BUFx4f`` that still
-drives 37.7 fF at 160 ps of slew to an AND 185 ps away (flow report at SS:
--40.0 ps), so it was not kept either. The buffer stands far from its three
-loads, so the next step is to place the slew repair's buffers at the loads'
-centre, or to leave the reset tree out of the ECO's slew repair and repair
-its routed nets for setup with the extracted wires. The release run from a clean checkout has
-not been made. One started at commit de1266f signed the slice off (SIGNOFF
-PASS, 28 checks, and its shift power run) and was stopped during the top's
-routing, once the same flow's build in the working tree had shown this miss.
+The buffer stands far from its three loads, and each repair judged the new
+nets on estimated wires. The top's ECO now ends with a setup session on the
+extracted wires of the func session, which only resizes cells, swaps them to
+a faster threshold or swaps pins, so that no new net is judged on an
+estimate (``MODE=setup`` in ``flow/lib/eco.tcl``). On the same database it
+resized 7 cells (one up, six to a faster threshold) and swapped one pin, and
+the flow report at SS went from -32.9 to +1.4 ps.
+
+**Closing run.** On that database (every stage of this flow, run stage by
+stage in the working tree), ``signoff run signoff/evm_top.toml --record``
+failed only on the stale pending row for ``slack``, and once the row was
+removed, the whole run gave::
+
+    SIGNOFF PASS evm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closing run of the first pass
+     - This run
+   * - Setup WNS at SS, func and capture (ps)
+     - -17.5
+     - +1.4
+   * - Hold WNS (ps)
+     - -14.0 (shift, SS)
+     - +10.1 (FF)
+   * - Register-port skew (ps, limit 45.5)
+     - 56.1
+     - 36.5
+   * - Drop at peak, VDD / VSS, func (%)
+     - passes / 6.40
+     - 1.50 / 1.43
+   * - Drop at peak, VDD / VSS, shift (%)
+     - not run
+     - 1.50 / 1.42
+   * - Skew across the hierarchy, SS / FF (ps)
+     - 139.1 / 76.9
+     - 89.7 / 59.9
+   * - Flat setup, func SS (ps)
+     - -28.8
+     - -9.9
+   * - Hold buffers, SLVT
+     - 2.16%, 1.42%
+     - 2.24%, 1.54%
+   * - DRC, LVS
+     - 256 M4.W.3, not traced
+     - pass, pass
+
+``scripts/own_checks evm_top`` on the same database passes the scan flush
+(23 of 23), the four-state simulation, skew, cell mix and the floorplan and
+scan check, and misses flat timing::
+
+    FAIL setup func SS: worst slack -9.9 ps at u_slice0/slice_rst_n$_DFF_P_/D
+
+That path runs from the core reset synchronizer into slice 0's reset flop
+through the four hold buffers at the slice's ``rst_n`` input, which the
+slice's timing view gives 11 ps better than the flat netlist does. It stays
+in ``signoff/pending``.
+
+
+The release run from a clean checkout has not been made with this flow. One
+started at commit de1266f signed the slice off (SIGNOFF PASS, 28 checks, and
+its shift power run) and was stopped during the top's routing, once the same
+flow's build in the working tree had shown the reset-tree miss.

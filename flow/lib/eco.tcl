@@ -16,7 +16,7 @@ set_parasitic_estimates
 
 # The clock session trims latencies by the level's own script, in capture, where every
 # register is on the core clock.
-set sdc_mode [expr {$mode eq "clock" ? "capture" : $mode}]
+set sdc_mode [dict get {clock capture shift shift capture capture func func setup func} $mode]
 set ::clock_tree_built 1
 set held [free_held_gates constraints/$design.$sdc_mode.sdc]
 read_sdc constraints/$design.$sdc_mode.sdc
@@ -42,15 +42,22 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+
+# margins that a level may raise in its setup
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 10}]
+set setup_modes [expr {[info exists eco_capture_setup] && $eco_capture_setup ? {func capture} : {func}}]
+set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : {}}]
+
 if {$mode eq "clock"} {
   source [file join flow $design clock_eco.tcl]
+} elseif {$mode eq "setup"} {
+  # Setup alone, on the wires that the func session patched: cells are only resized,
+  # swapped to a faster threshold or given swapped pins, so no new net is judged on an
+  # estimate.
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
 } else {
-  # margins that a level may raise in its setup
-  set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
-  set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 10}]
-  set setup_modes [expr {[info exists eco_capture_setup] && $eco_capture_setup ? {func capture} : {func}}]
-  set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : {}}]
-
   # Extra hold margin on the scan inputs of a level's slices, by a smaller minimum input
   # delay in this session only.
   if {$mode eq "shift" && [info exists scan_in_hold_extra]} {

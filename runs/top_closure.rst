@@ -313,10 +313,45 @@ scan check, and misses flat timing::
 
     FAIL setup func SS: worst slack -9.9 ps at u_slice0/slice_rst_n$_DFF_P_/D
 
-That path runs from the core reset synchronizer into slice 0's reset flop
-through the four hold buffers at the slice's ``rst_n`` input, which the
-slice's timing view gives 11 ps better than the flat netlist does. It stays
-in ``signoff/pending``.
+That path runs from the core reset synchronizer, through the eight buffers
+of the reset tree, into slice 0's reset flop behind the four buffers at the
+slice's ``rst_n`` input. Read with the slices' views on the same database
+(OpenROAD at SS on ``6_final.spef``), the same path has +48.3 ps: the views'
+setup constraint on ``rst_n`` is a single value (-39.5 ps), written with an
+ideal edge at the input (``constraints/evm_slice.model.sdc``), while the
+routed top delivers a 194 ps edge there, after 64 ps of wire. Behind that
+edge the slice's first buffer takes 134 ps in the flat netlist. The views
+thus read this input 58 ps early. It stays in ``signoff/pending``.
+
+Slew at the slices' inputs (tried, not kept)
+--------------------------------------------
+
+The same views carry no slew limit at the slices' inputs, so no repair ever
+buffered the wires to them. On the routed top, 175 of the 244 slice inputs
+had edges over 40 ps at SS, and up to 472 ps (configuration thresholds into
+slice 3); the slice itself was closed with a BUFx2 at each input and edges of
+at most 29 ps at its first cells (its func build at SS, read with the same
+session). A trial on a copy of this build gave the func ECO session run-time
+copies of the slices' views with a 60 ps ``max_transition`` on every input
+but the clock, and reran the func and setup sessions from the capture
+session's database:
+
+- the slew repair put 238 buffers on 158 nets; hold and setup repair then
+  added 6 hold buffers and resized one cell;
+- slice 0's reset path went from -9.9 to +12.6 ps (flat, func SS): two
+  repeaters (BUFx6f, BUFx12f) cut the slice's first buffer from 134 to 38 ps;
+- slice 3's went from -5.4 to -21.3 ps: its one repeater was a BUFx2 in LVT
+  (57.5 ps), and its first buffer fell only from 97 to 49 ps;
+- the router's patches moved the register block's retire counter (a top path
+  that the views do not touch) from +1.4 to -11.2 ps in the flow report at SS,
+  and the setup session, which only resizes, could not win it back.
+
+The trial was not kept, and the release was built without it. The cause
+stands: the reset tree of the core is about 550 ps of buffers long at SS,
+and its end at each slice meets the slice's input buffers, which only flat
+timing sees. Closing it at its cause means repeaters of a known strength at
+each slice's reset input, or one more register on the reset into each slice,
+and either needs a build and sign-off of its own.
 
 
 The release run from a clean checkout has not been made with this flow. One

@@ -11,10 +11,12 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-The figures below come from the release build and its sign-off runs. The
-tables marked as generated are rewritten by ``scripts/integration_tables``
-from the hand-off LEFs and the sign-off reports, and every other figure
-carries a ``figure-source`` comment that names where it was taken from.
+The figures below come from the release 1.0 run, ``make -j2 signoff`` from
+a clean checkout of commit db7155f, and its sign-off runs; a ``build/`` path
+in a ``figure-source`` comment is a file of that run's checkout. The tables
+marked as generated are rewritten by ``scripts/integration_tables`` from the
+hand-off LEFs and the sign-off reports, and every other figure carries a
+``figure-source`` comment that names where it was taken from.
 
 Hand-off views
 --------------
@@ -68,7 +70,7 @@ are on the west edge.
 
 .. table outline start
 
-.. figure-source: /var/cache/malchow-evm/snap/handoff/LEVEL/LEVEL.lef
+.. figure-source: build/handoff/LEVEL/LEVEL.lef
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +81,14 @@ are on the west edge.
      - Aspect
      - Signal pins
    * - ``evm_top``
-     - 365.040 x 131.760
-     - 48,097.7
-     - 2.77
+     - 453.168 x 112.860
+     - 51,144.5
+     - 4.02
      - 176
    * - ``evm_slice``
-     - 79.488 x 87.480
-     - 6,953.6
-     - 0.91
+     - 101.520 x 68.580
+     - 6,962.2
+     - 1.48
      - 130
 
 .. table outline end
@@ -96,7 +98,7 @@ north and south edges and y on the west and east edges):
 
 .. table evm_top pins start
 
-.. figure-source: /var/cache/malchow-evm/snap/handoff/evm_top/evm_top.lef
+.. figure-source: build/handoff/evm_top/evm_top.lef
 
 .. list-table::
    :header-rows: 1
@@ -112,37 +114,37 @@ north and south edges and y on the west and east edges):
      - 1
      - north
      - M5
-     - 177.804
+     - 222.060
    * - ``sel_dest``
      - input
      - 10
      - north
      - M5
-     - 178.092 to 181.020
+     - 222.348 to 224.892
    * - ``sel_ready``
      - output
      - 1
      - north
      - M5
-     - 181.308
+     - 225.180
    * - ``sel_resp_valid``
      - output
      - 1
      - north
      - M5
-     - 181.596
+     - 225.468
    * - ``sel_resp_slot``
      - output
      - 3
      - north
      - M5
-     - 181.884 to 182.412
+     - 225.756 to 226.332
    * - ``sel_resp_value``
      - output
      - 16
      - north
      - M5
-     - 182.700 to 187.260
+     - 226.620 to 231.324
    * - ``reg_clk``
      - input
      - 1
@@ -220,43 +222,43 @@ north and south edges and y on the west and east edges):
      - 1
      - south
      - M5
-     - 142.524
+     - 186.588
    * - ``fb_kind``
      - input
      - 2
      - south
      - M5
-     - 144.732 to 147.420
+     - 188.748 to 191.436
    * - ``fb_slot``
      - input
      - 3
      - south
      - M5
-     - 149.628 to 154.476
+     - 193.596 to 198.396
    * - ``fb_dest``
      - input
      - 10
      - south
      - M5
-     - 156.684 to 178.332
+     - 201.084 to 222.540
    * - ``clk``
      - input
      - 1
      - south
      - M5
-     - 180.540
+     - 224.604
    * - ``rst_n``
      - input
      - 1
      - south
      - M5
-     - 184.476
+     - 228.540
    * - ``fb_ready``
      - output
      - 1
      - south
      - M5
-     - 188.268
+     - 232.332
 
 .. table evm_top pins end
 
@@ -264,7 +266,7 @@ Pins of ``evm_slice``:
 
 .. table evm_slice pins start
 
-.. figure-source: /var/cache/malchow-evm/snap/handoff/evm_slice/evm_slice.lef
+.. figure-source: build/handoff/evm_slice/evm_slice.lef
 
 .. list-table::
    :header-rows: 1
@@ -280,205 +282,205 @@ Pins of ``evm_slice``:
      - 1
      - south
      - M5
-     - 18.924
+     - 2.412
    * - ``scan_en``
      - input
      - 1
      - south
      - M5
-     - 19.212
+     - 3.084
    * - ``scan_in``
      - input
      - 3
      - south
      - M5
-     - 19.500 to 20.124
+     - 3.804 to 5.148
    * - ``cfg_ecn_threshold``
      - input
      - 3
      - south
      - M5
-     - 20.412 to 20.988
+     - 5.868 to 7.260
    * - ``cfg_loss_threshold``
      - input
      - 3
      - south
      - M5
-     - 21.324 to 21.900
+     - 8.364 to 9.756
    * - ``cfg_timeout_threshold``
      - input
      - 3
      - south
      - M5
-     - 22.188 to 22.812
+     - 10.428 to 11.820
    * - ``bist_start``
      - input
      - 1
      - south
      - M5
-     - 23.100
+     - 12.492
    * - ``ev_valid``
      - input
      - 1
      - south
      - M5
-     - 23.868
+     - 13.644
    * - ``ev_kind``
      - input
      - 3
      - south
      - M5
-     - 24.156 to 24.780
+     - 14.364 to 15.756
    * - ``ev_row``
      - input
      - 8
      - south
      - M5
-     - 25.068 to 27.132
+     - 16.428 to 21.660
    * - ``ev_slot``
      - input
      - 3
      - south
      - M5
-     - 27.468 to 28.044
+     - 22.380 to 24.252
    * - ``ev_tag``
      - input
      - 4
      - south
      - M5
-     - 28.332 to 29.676
+     - 24.924 to 26.988
    * - ``ev_stamp``
      - input
      - 6
      - south
      - M5
-     - 29.964 to 31.452
+     - 27.660 to 31.548
    * - ``ev_fresh_valid``
      - input
      - 1
      - south
      - M5
-     - 31.740
+     - 32.268
    * - ``ev_fresh_clean``
      - input
      - 1
      - south
      - M5
-     - 32.076
+     - 32.940
    * - ``ev_fresh_value``
      - input
      - 16
      - south
      - M5
-     - 32.364 to 37.308
+     - 33.612 to 44.892
    * - ``clk``
      - input
      - 1
      - south
      - M5
-     - 37.596
+     - 46.044
    * - ``rst_n``
      - input
      - 1
      - south
      - M5
-     - 37.884
+     - 46.716
    * - ``credit_return``
      - output
      - 1
      - south
      - M5
-     - 38.220
+     - 47.436
    * - ``resp_valid``
      - output
      - 1
      - south
      - M5
-     - 38.508
+     - 48.108
    * - ``resp_tag``
      - output
      - 4
      - south
      - M5
-     - 38.796 to 40.140
+     - 48.828 to 51.324
    * - ``resp_slot``
      - output
      - 3
      - south
      - M5
-     - 40.428 to 41.004
+     - 51.996 to 53.388
    * - ``resp_value``
      - output
      - 16
      - south
      - M5
-     - 41.292 to 46.284
+     - 54.060 to 65.340
    * - ``ret_valid``
      - output
      - 1
      - south
      - M5
-     - 46.572
+     - 66.012
    * - ``ret_retired``
      - output
      - 1
      - south
      - M5
-     - 46.860
+     - 66.684
    * - ``ret_refill``
      - output
      - 1
      - south
      - M5
-     - 47.148
+     - 67.884
    * - ``ret_invalid``
      - output
      - 1
      - south
      - M5
-     - 47.436
+     - 68.556
    * - ``ret_row``
      - output
      - 8
      - south
      - M5
-     - 47.772 to 49.836
+     - 69.228 to 74.508
    * - ``ret_slot``
      - output
      - 3
      - south
      - M5
-     - 50.124 to 51.180
+     - 75.180 to 76.572
    * - ``ret_stamp``
      - output
      - 6
      - south
      - M5
-     - 51.468 to 52.956
+     - 77.244 to 81.180
    * - ``ret_value``
      - output
      - 16
      - south
      - M5
-     - 53.244 to 58.188
+     - 81.900 to 93.132
    * - ``bist_busy``
      - output
      - 1
      - south
      - M5
-     - 58.524
+     - 94.236
    * - ``bist_pass``
      - output
      - 4
      - south
      - M5
-     - 58.812 to 59.676
+     - 94.956 to 97.020
    * - ``scan_out``
      - output
      - 3
      - south
      - M5
-     - 60.012 to 60.588
+     - 97.692 to 99.084
 
 .. table evm_slice pins end
 
@@ -542,7 +544,7 @@ fifth VDD column stands in the channel between slices 1 and 2. Each bump's
      - 31.43, 81.43
 
 The supply pins of the abstracts are listed below as the LEFs give them. In
-the last complete build the slice's pins are its M6 straps, but the top's are
+the release build the slice's pins are its M6 straps, but the top's are
 only slivers of M6 and M8 at the east and west edges and 18 nm squares on M1
 and M2. The top's M9 straps under the bumps are not pins of its LEF, so the
 chip's grid cannot be connected from the abstract alone until the top's
@@ -550,7 +552,7 @@ abstract carries them.
 
 .. table evm_top supplies start
 
-.. figure-source: /var/cache/malchow-evm/snap/handoff/evm_top/evm_top.lef
+.. figure-source: build/handoff/evm_top/evm_top.lef
 
 .. list-table::
    :header-rows: 1
@@ -561,42 +563,42 @@ abstract carries them.
      - Largest shape (um)
    * - ``VDD``
      - M1
-     - 486
+     - 416
      - 0.018 x 0.018
    * - ``VDD``
      - M2
-     - 486
+     - 416
      - 0.018 x 0.018
    * - ``VDD``
      - M6
-     - 50
+     - 42
      - 0.032 x 0.288
    * - ``VDD``
      - M8
-     - 26
-     - 0.040 x 1.600
+     - 36
+     - 0.040 x 2.000
    * - ``VSS``
      - M1
-     - 488
+     - 418
      - 0.018 x 0.018
    * - ``VSS``
      - M2
-     - 488
+     - 418
      - 0.018 x 0.018
    * - ``VSS``
      - M6
-     - 50
+     - 42
      - 0.032 x 0.288
    * - ``VSS``
      - M8
-     - 26
-     - 0.040 x 1.600
+     - 38
+     - 0.040 x 2.000
 
 .. table evm_top supplies end
 
 .. table evm_slice supplies start
 
-.. figure-source: /var/cache/malchow-evm/snap/handoff/evm_slice/evm_slice.lef
+.. figure-source: build/handoff/evm_slice/evm_slice.lef
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +608,29 @@ abstract carries them.
      - Shapes
      - Largest shape (um)
    * - ``VDD``
+     - M1
+     - 88
+     - 0.018 x 0.018
+   * - ``VDD``
+     - M2
+     - 88
+     - 0.018 x 0.018
+   * - ``VDD``
      - M6
-     - 48
-     - 79.488 x 0.288
+     - 39
+     - 101.520 x 0.288
+   * - ``VSS``
+     - M1
+     - 90
+     - 0.018 x 0.018
+   * - ``VSS``
+     - M2
+     - 90
+     - 0.018 x 0.018
    * - ``VSS``
      - M6
-     - 51
-     - 79.488 x 0.288
+     - 39
+     - 101.520 x 0.288
 
 .. table evm_slice supplies end
 
@@ -626,7 +644,7 @@ estimate.
 
 .. table ir start
 
-.. figure-source: /var/cache/malchow-evm/snap/signoff/evm_top/report.json, /var/cache/malchow-evm/snap/signoff/evm_top_shift_power/report.json, /var/cache/malchow-evm/snap/signoff/evm_slice/report.json, /var/cache/malchow-evm/snap/signoff/evm_slice_shift_power/report.json
+.. figure-source: build/signoff/evm_top/report.json, build/signoff/evm_top_shift_power/report.json, build/signoff/evm_slice/report.json, build/signoff/evm_slice_shift_power/report.json
 
 .. list-table::
    :header-rows: 1
@@ -638,33 +656,34 @@ estimate.
      - Basis
    * - ``evm_top``
      - func, sustained workload
-     - 2.97
-     - 20.8
+     - 1.50
+     - 10.5
      - estimate
    * - ``evm_top``
      - shift, random data
-     - not in this build
-     -
+     - 1.50
+     - 10.5
      - estimate
    * - ``evm_slice``
      - func, sustained workload
-     - 0.35
-     - 2.4
+     - 0.48
+     - 3.4
      - estimate
    * - ``evm_slice``
      - shift, random data
-     - not in this build
-     -
+     - 0.21
+     - 1.4
      - estimate
 
 .. table ir end
 
-.. figure-source: README.md, Status, and the shift power runs of commit 0bc47af
+.. figure-source: build/signoff/evm_top/report.json, build/signoff/evm_top_shift_power/report.json (ir items)
 
-The shift power runs of that build gave 2.93% on VSS at the top and 0.21% in
-a slice (estimates). The top's VSS drop is over its 1.9% share in both runs
-because the earlier die had one VSS bump column fewer than VDD, which the
-eight alternating columns remove.
+At the top the worst VDD drop is 1.50% in both runs, under slice 3, and the
+worst VSS drop 1.43% in ``func`` and 1.42% in ``shift``, under slice 0
+(estimates). The top's runs count each slice at its own ``func`` run's
+29.2 mW, so its ``shift`` figures are high; the top draws 146.8 mW in
+``func`` and 134.5 mW in ``shift`` at TT.
 
 Clocks
 ------
@@ -697,11 +716,14 @@ shift ring. ``u_cg_top`` feeds the top's own registers and the banks, and
 ``clk`` pin. The flow balances the top's registers against the slices'
 flops, so the chip sees one clock pin with one insertion delay.
 
-.. figure-source: sign-off report of evm_top, last complete build (clock_latency_ns), and doc/plan.rst, Clock structure
+.. figure-source: build/signoff/evm_top/report.json and build/signoff/evm_slice/report.json (clocks, port_skew items), and doc/plan.rst, Clock structure
 
-The mean insertion delay from the ``clk`` pin to the top's registers is
-about 418 ps at SS, and a slice adds 166 ps from its ``clk`` pin to its
-flops (estimates).
+The mean insertion delay from the ``clk`` pin to the top's port registers is
+494 ps at SS, 348 ps at TT and 265 ps at FF, and a slice's own tree takes
+208 ps at SS, 145 ps at TT and 109 ps at FF from its ``clk`` pin to its port
+registers (estimates). In ``capture`` and ``shift``, where the register port runs on the
+core clock, the top's port registers, the register port's included, lie
+within 36.5 ps of each other at SS.
 
 ``clk`` and ``reg_clk`` are asynchronous. Requests and completions cross as
 toggles through two-stage synchronizers, with address, data and read data
@@ -712,7 +734,7 @@ through a test clock mux, and ``reg_clk`` is unused.
 Resets
 ------
 
-.. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the last sign-off run (8,211)
+.. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the release run (8,211)
 
 Both resets are active low and asynchronous at the pins. Each is asserted at
 once and released through a two-stage synchronizer of its own clock.
@@ -878,7 +900,7 @@ and the ring restarts at the top's phase.
 Chains
 ~~~~~~
 
-.. figure-source: doc/test.rst, Chains (chain table of the last complete build)
+.. figure-source: doc/test.rst, Chains (chain table of the release build)
 
 There are 23 chains, chains 0 to 10 at the top and three in each slice.
 Every scan flop is an ``SDFHx1``, which has only an inverting output, so a
@@ -967,7 +989,7 @@ estimate.
 
 .. table timing start
 
-.. figure-source: /var/cache/malchow-evm/snap/signoff/evm_top/report.json, /var/cache/malchow-evm/snap/signoff/evm_slice/report.json
+.. figure-source: build/signoff/evm_top/report.json, build/signoff/evm_slice/report.json
 
 .. list-table::
    :header-rows: 1
@@ -981,118 +1003,125 @@ estimate.
    * - ``evm_top``
      - func
      - SS
-     - -10.8
-     - -21.5
+     - +1.4
+     - +27.1
      - estimate
    * - ``evm_top``
      - func
      - TT
-     - +123.0
-     - -16.9
+     - +113.6
+     - +18.9
      - estimate
    * - ``evm_top``
      - func
      - FF
-     - +201.9
-     - -15.0
+     - +157.4
+     - +10.1
      - estimate
    * - ``evm_top``
      - capture
      - SS
-     - -23.4
-     - -102.8
+     - +1.4
+     - +14.3
      - estimate
    * - ``evm_top``
      - capture
      - TT
-     - +123.0
-     - -98.9
+     - +113.0
+     - +17.2
      - estimate
    * - ``evm_top``
      - capture
      - FF
-     - +201.9
-     - -90.0
+     - +157.0
+     - +10.1
      - estimate
    * - ``evm_top``
      - shift
      - SS
-     - +255.4
-     - -233.5
+     - +248.3
+     - +14.3
      - estimate
    * - ``evm_top``
      - shift
      - TT
-     - +451.4
-     - -178.2
+     - +428.3
+     - +17.2
      - estimate
    * - ``evm_top``
      - shift
      - FF
-     - +553.6
-     - -146.9
+     - +524.2
+     - +10.1
      - estimate
    * - ``evm_slice``
      - func
      - SS
-     - +71.0
-     - +28.4
+     - +85.7
+     - +25.7
      - estimate
    * - ``evm_slice``
      - func
      - TT
-     - +212.9
-     - +16.6
+     - +239.3
+     - +15.5
      - estimate
    * - ``evm_slice``
      - func
      - FF
-     - +273.7
-     - +8.0
+     - +287.8
+     - +10.7
      - estimate
    * - ``evm_slice``
      - capture
      - SS
-     - +71.0
-     - +28.4
+     - +85.7
+     - +25.7
      - estimate
    * - ``evm_slice``
      - capture
      - TT
-     - +212.9
-     - +16.6
+     - +239.3
+     - +15.5
      - estimate
    * - ``evm_slice``
      - capture
      - FF
-     - +273.7
-     - +8.0
+     - +287.8
+     - +10.7
      - estimate
    * - ``evm_slice``
      - shift
      - SS
-     - +1923.6
-     - +28.4
+     - +1965.3
+     - +25.7
      - estimate
    * - ``evm_slice``
      - shift
      - TT
-     - +2030.9
-     - +16.6
+     - +2057.3
+     - +15.5
      - estimate
    * - ``evm_slice``
      - shift
      - FF
-     - +2091.7
-     - +8.0
+     - +2105.8
+     - +10.7
      - estimate
 
 .. table timing end
 
-The top's first routed pass does not yet meet timing. Its open items (setup
-in ``func`` and ``capture``, hold on the register-port and scan ports in the
-test modes) are listed with their causes in the sign-off's pending list,
-and the release build is expected to replace every figure in this table.
+Both levels meet setup and hold in every mode at every corner as sign-off
+times them. Timed flat, the top with the netlists and parasitics of its four
+slices (``scripts/flat_timing`` in the release run) misses setup in
+``func`` at SS by 9.9 ps, on the reset from the core's synchronizer into
+slice 0's reset flop, and by 5.4 ps on the same path into slice 3; every
+other flat figure passes (capture +1.4 ps, hold +10.1 ps at worst). The
+slice's timing model gives its ``rst_n`` input one setup value, written for
+an ideal edge, while the top delivers a 194 ps edge there, so the model
+reads that input 58 ps early. The chip team should time the reset into the
+slices flat, or count that much margin on it; the miss is listed in the
+README's release note.
 
 Note that the kit's ICG view passes no rising clock edge in OpenSTA when
 case analysis holds its enable at 1. In ``func`` and ``capture`` every group

@@ -121,6 +121,42 @@ Runs
      - 0
      - 0
      - 6,962 (101.5 x 68.6)
+   * - trial: 60 ps slew limit at the slices' inputs in the func ECO, on a copy of the build above (:doc:`top_closure`); not kept
+     - ``evm_top``
+     - routed, flow report and flat timing only
+     - -11.2 (flow), -21.3 (flat)
+     - -19.6 (flow)
+     - +28.7 (flow, SS)
+     - 0
+     - not run
+     - 51,145 (453.2 x 112.9)
+   * - trial: 60 ps slew limit at the slices' ``rst_n`` inputs only, same copy (:doc:`top_closure`); not kept
+     - ``evm_top``
+     - routed, flow report and flat timing (func SS) only
+     - +0.5 (flow), -21.5 (flat)
+     - 0 (flow)
+     - +29.9 (flow, SS)
+     - 0
+     - not run
+     - 51,145 (453.2 x 112.9)
+   * - release 1.0: clean checkout of commit db7155f, ``make -j2 signoff`` (:doc:`release_1_0`)
+     - ``evm_slice``
+     - routed, whole sign-off (SIGNOFF PASS, 28 passed), shift power run, own checks pass
+     - +85.7
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.0: clean checkout of commit db7155f, ``make -j2 signoff`` (:doc:`release_1_0`)
+     - ``evm_top``
+     - routed, whole sign-off (SIGNOFF PASS, 29 passed), shift power run, own checks but flat timing (-9.9 ps)
+     - +1.4
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -346,15 +346,27 @@ session's database:
   that the views do not touch) from +1.4 to -11.2 ps in the flow report at SS,
   and the setup session, which only resizes, could not win it back.
 
-The trial was not kept, and the release was built without it. The cause
+A second trial, on the same copy, held only the slices' ``rst_n`` inputs
+to 60 ps. The slew repair then chose weak repeaters for delay it did not
+judge: a BUFx3 in LVT and a BUFx4f ahead of slice 0 (46.0 and 56.8 ps), a
+BUFx2 in LVT ahead of slice 3 (57.4 ps). Flat, slice 0's reset path fell to
+-21.5 ps and slice 3's to -11.4 ps, while the flow report at SS read +0.5 ps,
+since the views still gave both paths their ideal-edge setup value.
+
+Neither trial was kept, and the release was built without them. Repair picks
+a repeater for slew, and the setup sessions cannot weigh it, since the views
+price the slice's input the same at every edge. The cause
 stands: the reset tree of the core is about 550 ps of buffers long at SS,
 and its end at each slice meets the slice's input buffers, which only flat
-timing sees. Closing it at its cause means repeaters of a known strength at
-each slice's reset input, or one more register on the reset into each slice,
-and either needs a build and sign-off of its own.
+timing sees. Closing it at its cause means a slice view whose input
+constraints follow the edge (or the slice's input written for the edge that
+the top delivers), repeaters of a known strength at each slice's reset input,
+or one more register on the reset into each slice; each needs a build and
+sign-off of its own.
 
 
-The release run from a clean checkout has not been made with this flow. One
-started at commit de1266f signed the slice off (SIGNOFF PASS, 28 checks, and
-its shift power run) and was stopped during the top's routing, once the same
-flow's build in the working tree had shown the reset-tree miss.
+A run started at commit de1266f signed the slice off (SIGNOFF PASS, 28
+checks, and its shift power run) and was stopped during the top's routing,
+once the same flow's build in the working tree had shown the reset-tree miss.
+The release run of commit db7155f, with this flow, is in :doc:`release_1_0`:
+it gave the figures above to the last digit.

@@ -17,19 +17,43 @@ holds the notes for chip integration.
 
 ## Status
 
-Both levels are routed to GDS on the 4:1 outline, and `signoff` has run whole
-on both. The slice is signed off (SIGNOFF PASS, 28 checks, on the databases
-of commit cdf987b's flow, and again in a run from a clean checkout of commit
-de1266f). The top passes every check of `signoff` on databases built stage
-by stage in the working tree with the flow of this commit: SIGNOFF PASS with
-30 checks, setup +1.4 ps at SS, and its shift power run passes too (see
-`runs/top_closure.rst`). Of the project's own
-checks the top passes all but flat timing, which misses by 9.9 ps on one
-reset path into slice 0 (listed in `signoff/pending` with its cause). The
-release run, `make -j2 signoff` from a clean checkout, has not been made, so
-there is no release yet and the design is not yet signed off by that run.
+**Release 1.0 is commit db7155f.** Its run, `make -j2 signoff` from a clean
+checkout of that commit (`runs/release_1_0.rst`), built both levels from RTL
+to GDS and gave:
 
-| Target | Slice | Top | Run |
+- `evm_slice`: SIGNOFF PASS, 28 checks, in `func`, `capture` and `shift`;
+  its shift power run passes; every own check passes.
+- `evm_top`: SIGNOFF PASS, 29 checks, in every mode; its shift power run
+  passes; every own check passes but flat timing.
+- The hand-off views of both levels were written and read back: the slack of
+  every mode at SS and FF from the hand-off netlist, SPEF and standalone SDCs
+  equals sign-off's.
+
+The release contains the RTL, the constraints of each mode, the flow that
+builds both levels and their hand-off views (`make handoff`), the benches and
+checks, and the integration notes (`doc/integration.rst`).
+
+Listed misses (`signoff/pending`), where the design is not signed off:
+
+- Flat timing at the top: timed flat with its four slices, setup in `func` at
+  SS misses by 9.9 ps on the reset from the core's synchronizer into slice
+  0's reset flop (5.4 ps into slice 3). The slice's timing model gives its
+  `rst_n` input one setup value written for an ideal edge, while the top
+  delivers a 194 ps edge there, so sign-off, which times the top with that
+  model, reads the path 58 ps early. Capture, shift and hold pass flat. Two
+  trials with a slew limit at the slices' inputs in the ECO left the reset
+  at -21.3 and -21.5 ps and were not kept (`runs/top_closure.rst`).
+- Cell-count estimates: 6,083 cells a slice and about 21,000 at the top
+  against estimates of 24,000 and 16,000, at the largest accepted pool depth.
+
+Not run: sign-off's `lock` check is not applicable in a clone outside the
+project's folder; run in the working tree on the same limits it passes.
+`antenna` is not applicable (the kit has no antenna rules), and no GDS was
+read back beyond sign-off's own DRC and LVS. After the release run,
+`signoff run --release` on its build gave SIGNOFF PASS at both levels too
+(`runs/release_1_0.rst`).
+
+| Target | Slice | Top | Check |
 |---|---|---|---|
 | Setup at SS, 909 ps | +85.7 ps | +1.4 ps func and capture, shift +248.3 ps | sign-off `slack` |
 | Hold at FF | +10.7 ps | +10.1 ps; every mode passes at SS and FF | sign-off `slack` |
@@ -38,7 +62,7 @@ there is no release yet and the design is not yet signed off by that run.
 | Clock-pin slew at TT, 60 ps | 15.7 ps | 52.0 ps | sign-off `clocks` |
 | Port-register skew, 45.5 ps | 10.4 ps | 36.5 ps | sign-off `clocks` |
 | Skew across the hierarchy, 100 ps | 24.2 ps | 89.7 ps SS, 59.9 ps FF, every mode | `scripts/clock_skew` |
-| Flat timing | passes | setup -9.9 ps func SS (one reset path), capture +1.4 ps; hold +10.1 ps | `scripts/flat_timing` |
+| Flat timing | passes | **misses**: setup -9.9 ps func SS (reset into slice 0), capture +1.4 ps; hold +10.1 ps | `scripts/flat_timing` |
 | Static drop at peak, 0.5% slice, 1.9% top | 0.48% func, 0.21% shift | 1.50% VDD, 1.43% VSS in func; 1.50%, 1.42% in shift | sign-off `ir`, power runs |
 | Hold buffers under 8% of cell area | 2.60% | 2.24% | `scripts/cell_mix.tcl` |
 | SLVT at most 25% of cells | 0.11% | 1.54% | `scripts/cell_mix.tcl` |
@@ -51,12 +75,12 @@ there is no release yet and the design is not yet signed off by that run.
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
+Every figure in the table comes from the release run of commit db7155f:
+the sign-off checks and power runs of both levels, `scripts/own_checks` on
+its build, and the bench inside sign-off. The figures equal those in
+`runs/signoff.csv` (sign-off's `record` check passed at both levels).
 Outlines: the slice is 101.52 x 68.58 um (6,962 um2) and the top 453.168 x
-112.86 um (51,145 um2). The top's figures come from `signoff run
-signoff/evm_top.toml --record` on the build of this commit's flow (in
-`runs/signoff.csv`) and `scripts/own_checks evm_top` on the same build, and
-the slice's from its recorded run at commit cdf987b, which the clean-checkout
-run of de1266f matched. Timing and power that rest on the SRAMs'
+112.86 um (51,145 um2). Timing and power that rest on the SRAMs'
 typical-only views are estimates. The top's drop counts each slice at its own
 run's 29.2 mW.
 

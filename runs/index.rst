@@ -139,6 +139,15 @@ Runs
      - 0
      - not run
      - 51,145 (453.2 x 112.9)
+   * - trial: one BUFx12f at each slice's ``rst_n`` in a reset session after the setup session, on a copy of the release build (:doc:`top_closure`); not kept
+     - ``evm_top``
+     - routed, flow report and flat timing (func SS) only
+     - +1.3 (flow), -14.3 (flat)
+     - 0 (flow)
+     - +30.0 (flow, SS)
+     - 0
+     - not run
+     - 51,145 (453.2 x 112.9)
    * - release 1.0: clean checkout of commit db7155f, ``make -j2 signoff`` (:doc:`release_1_0`)
      - ``evm_slice``
      - routed, whole sign-off (SIGNOFF PASS, 28 passed), shift power run, own checks pass

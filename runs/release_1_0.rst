@@ -120,7 +120,7 @@ From ``build/checks/summary.txt``::
 
 The flat miss is on the reset from the core's synchronizer into slice 0's
 reset flop (-9.9 ps) and slice 3's (-5.4 ps), in ``func`` at SS; the cause
-and the trial made on it are in :doc:`top_closure`. It is listed in
+and the three trials made on it are in :doc:`top_closure`. It is listed in
 ``signoff/pending`` and in the README's release note.
 
 Hand-off read-back

@@ -353,16 +353,29 @@ BUFx2 in LVT ahead of slice 3 (57.4 ps). Flat, slice 0's reset path fell to
 -21.5 ps and slice 3's to -11.4 ps, while the flow report at SS read +0.5 ps,
 since the views still gave both paths their ideal-edge setup value.
 
-Neither trial was kept, and the release was built without them. Repair picks
+A third trial, on a copy of the release build, added a reset session after
+the setup session: one BUFx12f in SLVT just south of each slice's ``rst_n``
+pin, driving it over a short wire, placed by script so that repair could not
+choose a weaker one. The slices' first buffers then took 31 ps, but the long
+wire from the last buffer of the core's tree now ended at the repeater, which
+took 93.7 ps at slice 0 and 75.5 ps at slice 3 with it. Flat, slice 0's reset
+path went from -9.9 to +0.1 ps and slice 3's from -5.4 to -14.3 ps; the flow
+report at SS stayed at +1.3 ps. The repeater at the pin moves the wire's delay,
+it does not remove it.
+
+None of the three trials was kept, and the release was built without them. Repair picks
 a repeater for slew, and the setup sessions cannot weigh it, since the views
 price the slice's input the same at every edge. The cause
 stands: the reset tree of the core is about 550 ps of buffers long at SS,
 and its end at each slice meets the slice's input buffers, which only flat
-timing sees. Closing it at its cause means a slice view whose input
-constraints follow the edge (or the slice's input written for the edge that
-the top delivers), repeaters of a known strength at each slice's reset input,
-or one more register on the reset into each slice; each needs a build and
-sign-off of its own.
+timing sees. The three trials show that the path is long, not only slow at its end:
+about 550 ps of buffers and wire from the synchronizer at the centre of the
+strip to the slices at its ends. Closing it at its cause means changing the
+reset's structure: one more register on the reset into each slice, placed by
+the slice, or a reset synchronizer of its own for each slice, fed from the
+``rst_n`` pin. Either is an RTL change that needs its reason, its bench run
+and a build and sign-off of its own. A slice view whose input constraints
+follow the edge would let the flow see the miss, but not close it.
 
 
 A run started at commit de1266f signed the slice off (SIGNOFF PASS, 28

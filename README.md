@@ -40,9 +40,13 @@ Listed misses (`signoff/pending`), where the design is not signed off:
   0's reset flop (5.4 ps into slice 3). The slice's timing model gives its
   `rst_n` input one setup value written for an ideal edge, while the top
   delivers a 194 ps edge there, so sign-off, which times the top with that
-  model, reads the path 58 ps early. Capture, shift and hold pass flat. Two
-  trials with a slew limit at the slices' inputs in the ECO left the reset
-  at -21.3 and -21.5 ps and were not kept (`runs/top_closure.rst`).
+  model, reads the path 58 ps early. Capture, shift and hold pass flat. Three
+  trials in the ECO, two slew limits at the slices' inputs and a strong
+  repeater at each slice's reset pin, left the worst reset path at -21.3,
+  -21.5 and -14.3 ps and were not kept (`runs/top_closure.rst`): the path is
+  about 550 ps of buffers and wire from the synchronizer at the strip's
+  centre to the slices at its ends, and closing it needs a change to the
+  reset's structure in the RTL.
 - Cell-count estimates: 6,083 cells a slice and about 21,000 at the top
   against estimates of 24,000 and 16,000, at the largest accepted pool depth.
 

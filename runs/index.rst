@@ -258,4 +258,5 @@ CI too.
 ``.ci/run`` on a fresh clone of commit 97744ad, with the top's new grid halo
 in its floorplan and placement, passed in 27 minutes, beside a routing run
 of the top on the same machine. On commit 7304b6c, with the ECO's setup
-session, it passed in 21 minutes.
+session, it passed in 21 minutes. On commit fc66efa, after release 1.0's
+records, it passed in 27 minutes (1,642 s).

@@ -156,6 +156,51 @@ entries are free, ``fb_ready`` drops in alternate cycles, which guarantees
 an insert at least every other cycle, and it drops fully when no entry can
 be reserved. No notice is ever dropped.
 
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is asserted at once and released through the core's reset
+synchronizer ``u_core_reset`` at the centre of the band: two synchronizer
+stages and a hold stage, all with an asynchronous clear and clocked by the
+top's group clock. The hold stage drives ``core_rst_n``, which reaches every
+register of the top through the buffer tree that the flow builds on it.
+
+The slices do not hang on that tree. The second stage, one cycle ahead of
+``core_rst_n``, drives only the four registers ``g_slice_reset``, one beside
+each slice's ``rst_n`` pin, and the slice registers its pin once more. The
+long run from the centre of the strip to the slices at its ends is therefore
+a full cycle between two registers of the top, and the hop into a slice is a
+few microns. In the first layout the slices took ``core_rst_n`` itself, and
+that net, 550 ps of tree at SS, missed flat timing into the slices by 9.9 ps
+behind a 194 ps edge at their pins.
+
+Take edge 0 as the first ``clk`` edge at which the top's registers are out
+of reset. The slice's reset register at the top rises at edge -1, the
+slice's own register at edge 0, and the slice's registers run from edge 1.
+Every slice therefore leaves reset one cycle after the top's registers, all
+four in the same cycle, as in the first layout, and the generator's copy of
+the slices' read and write phase needs no change. The first fill write is
+injected in cycle 0 and reaches a slice's input queue at edge 3, two cycles
+after the slice is out of reset.
+
+At assertion the slices lag by two cycles: their registers are first reset
+at the second edge after the top's, so a slice can still send a response, a
+notice or a credit in the first two cycles of a reset. The hold stage keeps
+the top in reset for at least three edges after any assertion, however short
+the pulse on ``rst_n``, so everything a slice sends in those two cycles
+arrives while the top is in reset and is dropped with the rest. With two
+stages the shortest reset would last two edges, and a stale credit or
+response from a slice could arrive in the top's first cycle out of reset.
+
+In ``capture`` and ``shift`` the synchronizer is bypassed: ``core_rst_n`` and
+the input of the four slice reset registers both follow ``rst_n``, which the
+tester holds. The slice reset registers are scan flops on the top's chains
+like any other top register. In ``capture`` each takes ``rst_n`` and resets
+its slice one cycle later, and in ``shift`` its output follows the chain,
+which the slice's own reset register, itself on a slice chain, ignores while
+``scan_en`` is high. The three synchronizer stages are not scan flops, since
+they have an asynchronous clear.
+
 Reset, fill and BIST
 ~~~~~~~~~~~~~~~~~~~~
 

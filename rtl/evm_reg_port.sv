@@ -73,24 +73,27 @@ module evm_reg_port (
 
   // Reset views
   evm_reset_sync u_port_reset (
-    .clk       (reg_clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_reset_n)
+    .clk         (reg_clk),
+    .rst_in_n    (reg_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (port_reset_n),
+    .rst_ahead_n ()
   );
 
   evm_reset_sync u_port_core_reset (
-    .clk       (reg_clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_core_reset_n)
+    .clk         (reg_clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (port_core_reset_n),
+    .rst_ahead_n ()
   );
 
   evm_reset_sync u_core_port_reset (
-    .clk       (clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_port_reset_n)
+    .clk         (clk),
+    .rst_in_n    (reg_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_port_reset_n),
+    .rst_ahead_n ()
   );
 
   assign port_clear_n = port_reset_n & port_core_reset_n;

@@ -43,6 +43,8 @@ module evm_top
   logic [SLICES-1:0] clk_slice;
   logic              reg_clk_int;
   logic              core_rst_n;
+  logic              slice_rst_ahead_n;
+  logic [SLICES-1:0] slice_rst_n;
 
   evm_test_ctrl u_test_ctrl (
     .clk         (clk),
@@ -54,12 +56,26 @@ module evm_top
     .reg_clk_int (reg_clk_int)
   );
 
-  evm_reset_sync u_core_reset (
-    .clk       (clk_top),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+  evm_reset_sync #(
+    .HOLD_STAGE (1'b1)
+  ) u_core_reset (
+    .clk         (clk_top),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n),
+    .rst_ahead_n (slice_rst_ahead_n)
   );
+
+  // slice resets
+  // One register a slice drives only that slice's rst_n and is placed beside its pin, so
+  // the long run from the synchronizer ends in a register at the top with a whole cycle.
+  // keep: synthesis would merge the four into one.
+  for (genvar n = 0; n < SLICES; n++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk_top) begin
+      slice_rst_n[n] <= slice_rst_ahead_n;
+    end
+  end
 
   // The flow stitches the top chains, and the slice bits carry the slices' own chains.
   logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_out;
@@ -346,7 +362,7 @@ module evm_top
   // slices
   evm_slice u_slice0 (
     .clk                   (clk_slice[0]),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (slice_rst_n[0]),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -383,7 +399,7 @@ module evm_top
 
   evm_slice u_slice1 (
     .clk                   (clk_slice[1]),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (slice_rst_n[1]),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -420,7 +436,7 @@ module evm_top
 
   evm_slice u_slice2 (
     .clk                   (clk_slice[2]),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (slice_rst_n[2]),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -457,7 +473,7 @@ module evm_top
 
   evm_slice u_slice3 (
     .clk                   (clk_slice[3]),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (slice_rst_n[3]),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),

@@ -223,3 +223,66 @@ and found no fault there.
      - minor
      - Each width is given once, in the table.
      - ``scripts/check_floorplan.tcl`` (channels at most 12 um)
+
+Reset structure
+---------------
+
+The slices' own reset registers and the synchronizer's hold stages (plan,
+"Core reset") changed the architecture after release 1.0, so that change was
+reviewed again in the same way, by a reader who had only the requirements,
+the plan and the specification. The reader worked each reset alone, in
+mid-traffic and in both test modes, cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - With one hold stage, ``rst_n`` low from 300 to 200 ps before an edge
+       clears the stages but reaches the top's far registers after that
+       edge, so they are reset at two edges only, while a slice's last
+       credit, response or notice arrives in the top's first cycle out of
+       reset.
+     - serious
+     - A second hold stage drives ``core_rst_n`` and the first feeds the
+       slice reset registers. The top stays in reset through edge R + 3,
+       after everything a slice can send at assertion.
+     - ``core_reset`` (pulses under one cycle, one and two cycles in
+       mid-traffic, every response checked after the fill), sign-off
+       ``slack`` (909 ps from ``rst_n``)
+   * - C2
+     - The plan described the register port as plain toggles, which would
+       repeat or lose an access across a core reset after an odd number of
+       accesses.
+     - minor
+     - No change to the design: both sides of the port are cleared together
+       by either reset, as the specification's "Resets against an access"
+       requires. The plan now points to that.
+     - ``core_reset`` and ``reg_reset`` (each handshake phase, an access
+       in the first cycle after each reset)
+   * - C3
+     - The plan did not say how ``sel_ready``, ``fb_ready`` and
+       ``sel_resp_valid`` fall at once behind a synchronous reset.
+     - minor
+     - No change to the design: each is gated by the ``rst_n`` pin at the
+       port. The plan now says so.
+     - ``core_reset`` (no transfer in the cycle in which ``rst_n`` falls)
+   * - C4
+     - A pulse on ``rst_n`` shorter than the clear of every stage may clear
+       some stages and not others.
+     - minor
+     - The specification requires ``rst_n`` low for at least one ``clk``
+       cycle.
+     - specification (``rst_n``)
+   * - C5
+     - "``core_rst_n`` reaches every register" also named the slice reset
+       registers, which would put the slices a cycle later and invert the
+       generator's copy of their phase.
+     - minor
+     - The plan lists the registers that do not take ``core_rst_n``.
+     - ``latency`` (8 cycles for a select in an even cycle)

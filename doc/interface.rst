@@ -35,9 +35,10 @@ both valid and ready are high at the rising edge that ends it.
      - 1
      - async
      - Core reset, active low. Assertion acts at once, release is
-       synchronized inside. A reset of any length holds the core in reset
-       for at least three ``clk`` cycles, and its release takes three
-       rising edges of ``clk`` after ``rst_n`` rises.
+       synchronized inside. ``rst_n`` must stay low for at least one
+       ``clk`` cycle. The core then stays in reset for at least three
+       cycles, and its release takes four rising edges of ``clk`` after
+       ``rst_n`` rises.
    * - ``sel_valid``
      - in
      - 1
@@ -561,9 +562,9 @@ within two cells, and every output comes from one. All signals are on
      - 1
      - Slice clock from its group clock gate, and the slice's reset
        (active low, synchronous) from its own register at the top. The
-       slice registers it once more, so its registers enter reset two
-       cycles after the top's and leave it one cycle after them, every slice
-       in the same cycle.
+       slice registers it once more, so its registers enter reset up to
+       three cycles after the top's and leave it one cycle after them,
+       every slice in the same cycle.
    * - ``test_mode``, ``scan_en``
      - in
      - 1

@@ -161,18 +161,21 @@ Core reset
 
 ``rst_n`` is asserted at once and released through the core's reset
 synchronizer ``u_core_reset`` at the centre of the band: two synchronizer
-stages and a hold stage, all with an asynchronous clear and clocked by the
-top's group clock. The hold stage drives ``core_rst_n``, which reaches every
-register of the top through the buffer tree that the flow builds on it.
+stages and two hold stages, all with an asynchronous clear and clocked by the
+top's group clock. The last hold stage drives ``core_rst_n``, which reaches
+the top's registers through the buffer tree that the flow builds on it. The
+exceptions are the synchronizer stages themselves, the phase ring, the
+``reg_clk`` side of the register port (whose own synchronizers take
+``rst_n``) and the four slice reset registers below.
 
-The slices do not hang on that tree. The second stage, one cycle ahead of
-``core_rst_n``, drives only the four registers ``g_slice_reset``, one beside
-each slice's ``rst_n`` pin, and the slice registers its pin once more. The
-long run from the centre of the strip to the slices at its ends is therefore
-a full cycle between two registers of the top, and the hop into a slice is a
-few microns. In the first layout the slices took ``core_rst_n`` itself, and
-that net, 550 ps of tree at SS, missed flat timing into the slices by 9.9 ps
-behind a 194 ps edge at their pins.
+The slices do not hang on that tree. The first hold stage, one cycle ahead
+of ``core_rst_n``, drives only the four registers ``g_slice_reset``, one
+beside each slice's ``rst_n`` pin, and the slice registers its pin once more.
+The long run from the centre of the strip to the slices at its ends is
+therefore a full cycle between two registers of the top, and the hop into a
+slice is a few microns. In the first layout the slices took ``core_rst_n``
+itself, and that net, 550 ps of tree at SS, missed flat timing into the
+slices by 9.9 ps behind a 194 ps edge at their pins.
 
 Take edge 0 as the first ``clk`` edge at which the top's registers are out
 of reset. The slice's reset register at the top rises at edge -1, the
@@ -180,17 +183,32 @@ slice's own register at edge 0, and the slice's registers run from edge 1.
 Every slice therefore leaves reset one cycle after the top's registers, all
 four in the same cycle, as in the first layout, and the generator's copy of
 the slices' read and write phase needs no change. The first fill write is
-injected in cycle 0 and reaches a slice's input queue at edge 3, two cycles
-after the slice is out of reset.
+injected in cycle 0, is in the port stage at edge 1 and on the spine at edge
+2, and reaches a slice's input queue at edge 3, two cycles after the slice
+is out of reset.
 
-At assertion the slices lag by two cycles: their registers are first reset
-at the second edge after the top's, so a slice can still send a response, a
-notice or a credit in the first two cycles of a reset. The hold stage keeps
-the top in reset for at least three edges after any assertion, however short
-the pulse on ``rst_n``, so everything a slice sends in those two cycles
-arrives while the top is in reset and is dropped with the rest. With two
-stages the shortest reset would last two edges, and a stale credit or
-response from a slice could arrive in the top's first cycle out of reset.
+At assertion the slices lag. Take edge R0 as the first edge after ``rst_n``
+falls and R as the first at which the first stage samples 1 again. Both the
+tree and the run to the slice reset registers are timed within a cycle of
+``rst_n`` (the SDC's 909 ps from the pin), so the top's registers and the
+slice reset registers are first reset at R0 or R0 + 1. A slice's registers
+follow two edges later, at R0 + 3 at the latest, so a slice can still send
+a response, a notice or a credit at edge R0 + 2. The top's registers stay in
+reset through edge R + 3, which is never earlier than R0 + 3, so everything
+a slice sends then arrives while the top is in reset and is dropped with the
+rest, and the top is reset at three edges at least. With only the two
+synchronizer stages, a pulse just before an edge would reset the top's far
+registers at two edges only, and a stale credit or response from a slice
+could arrive in the top's first cycle out of reset.
+
+``rst_n`` must stay low for at least one ``clk`` cycle. A shorter pulse may
+clear some of the four stages and not others.
+
+``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` are gated by the ``rst_n``
+pin at the port, so they fall at once, ahead of the synchronous reset behind
+them. The register port is cleared on both sides by either reset (see
+"Resets against an access" in the specification), so its toggles never
+disagree after a reset.
 
 In ``capture`` and ``shift`` the synchronizer is bypassed: ``core_rst_n`` and
 the input of the four slice reset registers both follow ``rst_n``, which the
@@ -198,8 +216,9 @@ tester holds. The slice reset registers are scan flops on the top's chains
 like any other top register. In ``capture`` each takes ``rst_n`` and resets
 its slice one cycle later, and in ``shift`` its output follows the chain,
 which the slice's own reset register, itself on a slice chain, ignores while
-``scan_en`` is high. The three synchronizer stages are not scan flops, since
-they have an asynchronous clear.
+``scan_en`` is high. The four synchronizer stages are not scan flops, since
+they have an asynchronous clear. Leaving test mode resets nothing, so a core
+reset must follow it.
 
 Reset, fill and BIST
 ~~~~~~~~~~~~~~~~~~~~

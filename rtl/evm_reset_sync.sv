@@ -1,11 +1,12 @@
 // Reset synchronizer, asynchronous assertion and synchronous release
-// With HOLD_STAGE set, a third stage keeps the reset asserted for at least three cycles
-// after any assertion, however short. The core reset needs it because the slices' reset
-// runs through two registers (one at the top, one in the slice): a slice goes on working
-// for two cycles of a reset, and nothing it sends then may reach the top after the top's
-// own reset. rst_ahead_n is released one cycle before rst_out_n, for those registers.
+// With HOLD set, two stages behind the synchronizer keep the reset asserted longer. The
+// core reset takes them: its registers can see an assertion a cycle late behind their
+// tree, and the slices' reset runs through two more registers (one at the top, one in the
+// slice), so a slice can go on sending for up to three cycles of a reset. With the hold
+// stages all of that still lands while the top is in reset. rst_ahead_n is released one
+// cycle before rst_out_n, for the slices' registers.
 module evm_reset_sync #(
-  parameter bit HOLD_STAGE = 1'b0
+  parameter bit HOLD = 1'b0
 ) (
   input  logic clk,
   input  logic rst_in_n,
@@ -14,6 +15,7 @@ module evm_reset_sync #(
   output logic rst_ahead_n
 );
 
+  logic released_sync;
   logic released_ahead;
   logic released;
 
@@ -23,23 +25,25 @@ module evm_reset_sync #(
     .clk   (clk),
     .rst_n (rst_in_n),
     .d     (1'b1),
-    .q     (released_ahead)
+    .q     (released_sync)
   );
 
-  if (HOLD_STAGE) begin : g_hold
-    logic hold_q;
+  if (HOLD) begin : g_hold
+    logic [1:0] hold_q;
 
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
-        hold_q <= 1'b0;
+        hold_q <= '0;
       end else begin
-        hold_q <= released_ahead;
+        hold_q <= {hold_q[0], released_sync};
       end
     end
 
-    assign released = hold_q;
+    assign released_ahead = hold_q[0];
+    assign released = hold_q[1];
   end else begin : g_direct
-    assign released = released_ahead;
+    assign released_ahead = released_sync;
+    assign released = released_sync;
   end
 
   // The tester drives the reset pin directly in test mode.

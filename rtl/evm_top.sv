@@ -57,7 +57,7 @@ module evm_top
   );
 
   evm_reset_sync #(
-    .HOLD_STAGE (1'b1)
+    .HOLD (1'b1)
   ) u_core_reset (
     .clk         (clk_top),
     .rst_in_n    (rst_n),

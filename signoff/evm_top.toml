@@ -116,7 +116,7 @@ reason = "register port reset, asserted at once and released through two-stage s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted at once and released through a two-stage synchronizer and a hold stage"
+reason = "core reset, asserted at once and released through a two-stage synchronizer and two hold stages"
 
 # In test modes both resets reach the flops straight, so that the tester controls them.
 [[crossing]]

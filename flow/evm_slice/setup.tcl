@@ -31,6 +31,8 @@ set clock_period 909
 # constraints
 set flow_sdc constraints/evm_slice.flow.sdc
 set model_sdc constraints/evm_slice.model.sdc
+# input edge limit in the timing views, as in the constraints (plan, timing budgets)
+set view_input_edge 60
 
 # routing layers
 set signal_layers M2-M6
@@ -62,7 +64,9 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set tap_distance 25
 
 # placement
-set place_density 0.62
+# The density follows from the floorplan (flow/lib/global_place.tcl). A fixed 0.62 packed
+# the logic into the south-west and left the south-east rows empty.
+set place_density_margin 0.15
 set place_repair_setup 1
 
 # scan

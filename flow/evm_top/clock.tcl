@@ -135,7 +135,9 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-# hold at the fast corner, then setup
+# slew, with the slices' input limits from their views, then hold at the fast corner
+# and setup
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 restrict_fast_cells 0
 repair_timing -setup -setup_margin 10 -skip_last_gasp

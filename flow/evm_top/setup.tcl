@@ -34,6 +34,8 @@ set clock_period 909
 
 # constraints
 set flow_sdc constraints/evm_top.flow.sdc
+# input edge limit in the top's timing views, as in its model SDC
+set view_input_edge 20
 
 # routing layers
 set signal_layers M2-M7
@@ -72,6 +74,9 @@ set tap_distance 25
 # placement
 # Packing the top logic tighter shortened the compare and reorder paths (WNS -160 ps against -188 at 0.55).
 set place_density 0.75
+# The slices' reset registers sit under their rst_n pins, in the spine.
+set pin_registers {u_slice0/rst_n u_slice1/rst_n u_slice2/rst_n u_slice3/rst_n}
+set pin_register_offset 1.0
 set place_repair_setup 1
 set place_rebuffer 1
 

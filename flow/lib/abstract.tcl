@@ -18,5 +18,38 @@ if {$view eq "lef"} {
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   read_spef $build_dir/6_final.spef
-  write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
+  set library $build_dir/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $library
+
+  # input slew limit
+  # write_timing_model writes no max_transition, so every data input gets the edge that
+  # the model SDC gives it, the limit that the level above must meet.
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    lappend data_inputs [get_full_name $port]
+  }
+  set handle [open $library]
+  set lines [split [read $handle] \n]
+  close $handle
+  set output {}
+  set current_pin {}
+  set limited 0
+  foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set current_pin $name
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set current_pin {}
+    } elseif {$current_pin in $data_inputs && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend output "${indent}max_transition : $view_input_edge;"
+      incr limited
+    }
+  }
+  if {$limited != [llength $data_inputs]} {
+    error "max_transition set on $limited pins of [llength $data_inputs] data inputs"
+  }
+  set handle [open $library w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  puts "max_transition $view_input_edge ps on $limited input pins"
 }

@@ -6,8 +6,55 @@ source [file join $flow_root lib scan.tcl]
 start_session
 open_stage 2_floorplan
 
+# target density
+# A level that gives a margin takes its density from the floorplan: the padded area of
+# its cells over the rows' area, plus that margin, so that the cells spread over every
+# free row instead of packing to a fixed density and leaving rows empty.
+set block [ord::get_db_block]
+if {[info exists place_density_margin]} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
+  }
+  set place_density [format %.3f [expr {$cell_area / $row_area + $place_density_margin}]]
+  puts "padded cells [format %.0f [expr {$cell_area / 1e6}]] um2 over rows of [format %.0f [expr {$row_area / 1e6}]] um2, density $place_density"
+}
+
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+# registers placed beside the pin they drive
+# Each listed macro pin's driver, a register, is moved under the pin, so that the
+# wire from it is a few microns, and detailed placement makes it legal.
+if {[info exists pin_registers]} {
+  foreach pin_name $pin_registers {
+    lassign [split $pin_name /] inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {} || ![[$driver getMaster] isSequential]} {
+      error "$pin_name is not driven by a register"
+    }
+    set pin_box [$iterm getBBox]
+    set master [$driver getMaster]
+    set x [expr {[$pin_box xCenter] - [$master getWidth] / 2}]
+    set y [expr {[$pin_box yMin] - [dbu $pin_register_offset] - [$master getHeight]}]
+    $driver setLocation $x $y
+    puts "[$driver getName] placed at [microns $x] [microns $y] under $pin_name"
+  }
+}
 
 # scan chains by location
 set chains [chain_count_from_package $package_file $scan_chains_name]

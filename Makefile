@@ -303,12 +303,24 @@ FORCE:
 
 # the README's test command: bench with mutants and coverage, the slice through global placement,
 # the early sign-off of both levels, and the floorplan and scan targets
+# The bench checks of both levels, the bound check and the flow share nothing, so with
+# make -j4 test they run side by side, and the flow, the longest, sets the time.
 SIGNOFF := signoff run
 
-test:
+.PHONY: test test_bench_top test_bench_slice test_bounds test_flow
+
+test: test_bench_top test_bench_slice test_bounds test_flow
+
+test_bench_top:
 	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
+
+test_bench_slice:
 	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
+
+test_bounds:
 	tests/cases/bound_check evm_top
+
+test_flow:
 	$(MAKE) ci
 	$(SIGNOFF) signoff/evm_slice.toml --early $(SLICE)/3_1_global.odb
 	$(MAKE) check_floorplan

@@ -737,7 +737,10 @@ Resets
 .. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the release run (8,211)
 
 Both resets are active low and asynchronous at the pins. Each is asserted at
-once and released through a two-stage synchronizer of its own clock.
+once and released through a synchronizer of its own clock: two stages for
+``reg_rst_n``, and for ``rst_n`` two stages and two hold stages, so the core
+stays in reset for at least three cycles and its release takes four rising
+edges of ``clk``. ``rst_n`` must be held low for at least one ``clk`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -809,6 +812,13 @@ uncertainty 8 ps.
      - 1,818
      - 1,818
      - ``shift``
+
+Every input of the top was closed with a ``BUFx2`` driving it, which gives an
+edge of at most 16 ps at the port at SS, and every output with a 10 fF load.
+The top's timing views are written for input edges of 5 to 20 ps
+(``constraints/evm_top.model.sdc``) and carry ``max_transition : 20`` on
+every data input, so the chip must drive each input with an edge of 20 ps or
+less at SS. The clocks' edges are bounded by the clock slew limit instead.
 
 The resets are bounded to one cycle of their own clock (909 ps and 10 ns) and
 have no hold check. ``test_mode`` and ``scan_en`` are static. They change only

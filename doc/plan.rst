@@ -393,6 +393,64 @@ registers, so the top's insertion delay does not come out of them, with setup un
 8 ps and 5% derates, 10% on the SRAMs, whose Liberty is a typical-only view.
 Figures that rest on the SRAMs' timing are therefore estimates.
 
+Input edges at the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is closed and timed for a given edge at each input, and the top
+must deliver no slower one, or the top's sign-off, which reads the slice
+through its timing views, does not show what the slice would do. Release 1.0
+closed the slice with a ``BUFx2`` at every input (edges of 29 ps at most),
+while its views priced every input at an ideal edge with no limit, and the
+routed top delivered over 40 ps at 175 of the slices' inputs and up to
+472 ps.
+
+The budget comes from the top's floorplan. Every signal pin of a slice is on
+its south edge, right above the 11.8 um spine channel, so the top can put the
+last repeater of every slice input in the spine under its pin, with at most
+about 25 um of wire to the pin (the channel's height and as much again along
+it). With the wire at 0.19 fF/um and the slice's input pin at 0.6 fF, the
+kit's Liberty gives these edges at SS (FF in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - 12 um
+     - 25 um
+     - 50 um
+     - 100 um
+   * - ``BUFx2``
+     - 27 ps (12)
+     - 43 ps (19)
+     - 76 ps (33)
+     - 143 ps (61)
+   * - ``BUFx4``
+     - 21 ps (10)
+     - 30 ps (14)
+     - 46 ps (21)
+     - 78 ps (35)
+   * - ``BUFx8``
+     - 16 ps (8)
+     - 20 ps (10)
+     - 29 ps (14)
+     - 45 ps (21)
+
+The budget is 60 ps at SS, twice the edge of a ``BUFx4`` over the 25 um, so
+the top can meet it from anywhere within about 75 um of the pin with a
+``BUFx4`` and 35 um with a ``BUFx2``. At FF the same repeaters give less than
+half, about 27 ps at that distance, so the limit binds at SS alone. For hold
+the fastest edge counts, a strong repeater right at the pin, about 5 ps at FF.
+
+The slice's mode constraints give every data input 60 ps for setup and 5 ps
+for hold (``set_input_transition -max`` and ``-min``), so its internal paths
+and its hold are closed for both. Its views are written with the same edges
+(``constraints/evm_slice.model.sdc``) and carry ``max_transition : 60`` on
+every data input, which ``flow/lib/abstract.tcl`` adds, since the tool's
+model writer gives none. The top's repairs read that limit from the views in
+placement, after the tree, after global routing and in the ECO, so repeaters
+are chosen with timing. The slices' clocks are held by the clock slew limit
+instead.
+
 Test
 ----
 

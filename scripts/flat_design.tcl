@@ -43,6 +43,18 @@ foreach file $liberty {
   read_liberty $file
 }
 
+# With VIEWS=1 the top is timed as sign-off times it, each slice by its timing view of
+# the corner, for the comparison with flat timing (boundary_slack.tcl).
+set use_views [expr {[info exists ::env(VIEWS)] && $::env(VIEWS) && $level eq "evm_top"}]
+if {$use_views} {
+  set slice_view [file join [dict get $views evm_slice] evm_slice_[string tolower $corner].lib]
+  if {![file exists $slice_view]} {
+    stop "missing $slice_view"
+  }
+  read_liberty $slice_view
+  set levels {evm_top}
+}
+
 # netlists, the slice's linked under every copy
 foreach name $levels {
   read_verilog [file join [dict get $views $name] 6_final.v]
@@ -58,8 +70,10 @@ if {$level eq "evm_top"} {
   if {[llength $copies] != 4} {
     stop "expected four evm_slice copies, found [llength $copies]"
   }
-  foreach copy $copies {
-    read_spef -path [get_full_name $copy] $slice_spef
+  if {!$use_views} {
+    foreach copy $copies {
+      read_spef -path [get_full_name $copy] $slice_spef
+    }
   }
 } else {
   read_spef $slice_spef

@@ -274,11 +274,17 @@ mid-traffic and in both test modes, cycle by cycle.
      - ``core_reset`` (no transfer in the cycle in which ``rst_n`` falls)
    * - C4
      - A pulse on ``rst_n`` shorter than the clear of every stage may clear
-       some stages and not others.
+       some stages and not others. A bench round with a 0.25 ns pulse
+       between two rising edges also showed ``sel_ready``, ``fb_ready`` and
+       ``sel_resp_valid`` high again as ``rst_n`` rose, since no edge had
+       reset the registers behind their gates, so a select, a feedback and
+       a stale response transferred at the next edge.
      - minor
      - The specification requires ``rst_n`` low for at least one ``clk``
-       cycle.
-     - specification (``rst_n``)
+       cycle, which always holds an edge. The design is not changed for
+       shorter pulses, and the bench round was taken out because its
+       stimulus is outside the specification.
+     - not covered: no run applies a pulse under one cycle
    * - C5
      - "``core_rst_n`` reaches every register" also named the slice reset
        registers, which would put the slices a cycle later and invert the

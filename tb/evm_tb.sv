@@ -100,6 +100,7 @@ module evm_tb;
   realtime clk_rise_time = 0;
   realtime reg_rise_time = 0;
   realtime rst_fall_time = -1;
+  realtime rst_rise_time = -1;
   realtime reg_rst_fall_time = -1;
 
   task automatic run_clocks();
@@ -172,6 +173,7 @@ module evm_tb;
   logic s_resp_valid = 1'b0;
   logic [15:0] s_resp_value = '0;
   logic [2:0] s_resp_slot = '0;
+  realtime sample_time = 0;
 
   function automatic logic [20:0] c_of(longint t);
     return 21'(t - cyc0);
@@ -189,6 +191,7 @@ module evm_tb;
     s_resp_valid = sel_resp_valid;
     s_resp_value = sel_resp_value;
     s_resp_slot = sel_resp_slot;
+    sample_time = $realtime;
     if (judging && !failed) begin
       if (!rst_n && $realtime > rst_fall_time && (sel_ready || fb_ready || sel_resp_valid))
         fail($sformatf("cycle %0d: sel_ready %b fb_ready %b sel_resp_valid %b while rst_n is low",
@@ -232,16 +235,19 @@ module evm_tb;
   always @(posedge clk) begin
     bit sel_fire;
     bit fb_fire;
+    bit cut;
     if (cyc >= trace_from && cyc <= trace_to)
       $display("trace %0d C %0d rst_n %b sel %b/%b %0d fb %b/%b %0d.%0d k%0d resp %b %04h/%0d",
                cyc, c_of(cyc), rst_n, s_sel_valid, s_sel_ready, s_sel_dest, s_fb_valid, s_fb_ready,
                s_fb_dest, s_fb_slot, s_fb_kind, s_resp_valid, s_resp_value, s_resp_slot);
     if (judging && !failed) begin
-      // nothing completes in a cycle in which rst_n fell
-      sel_fire = s_sel_valid && s_sel_ready && rst_n;
-      fb_fire = s_fb_valid && s_fb_ready && rst_n;
+      // Nothing completes in a cycle in which rst_n fell. A pulse that falls after the sample
+      // and rises before this edge still forced every output low in between.
+      cut = !rst_n || rst_fall_time > sample_time;
+      sel_fire = s_sel_valid && s_sel_ready && !cut;
+      fb_fire = s_fb_valid && s_fb_ready && !cut;
 
-      if (s_resp_valid && rst_n) begin
+      if (s_resp_valid && !cut) begin
         evm_expect e;
         string message;
         if (expected.size() == 0)
@@ -280,8 +286,12 @@ module evm_tb;
 
   // registered outputs change only on their clock's rising edge or at a reset's assertion
   always @(sel_ready or fb_ready or sel_resp_valid)
-    if (judging && !failed && !($realtime == clk_rise_time && clk) && !(!rst_n && $realtime == rst_fall_time))
+    if (judging && !failed && !($realtime == clk_rise_time && clk) && !(!rst_n && $realtime == rst_fall_time)) begin
+      if (rst_n && $realtime == rst_rise_time)
+        fail($sformatf("cycle %0d: sel_ready %b fb_ready %b sel_resp_valid %b as rst_n rose at %0.3f ns, %0.3f ns after it fell, with no clk edge since",
+                       cyc, sel_ready, fb_ready, sel_resp_valid, $realtime / 1ns, ($realtime - rst_fall_time) / 1ns));
       fail($sformatf("sel_ready, fb_ready or sel_resp_valid changed away from a clk edge at %0t", $realtime));
+    end
 
   // ---------------------------------------------------------------------------
   // register-port monitor
@@ -664,6 +674,7 @@ module evm_tb;
   endtask
 
   task automatic core_reset_release();
+    rst_rise_time = $realtime;
     rst_n = 1'b1;
     fill_start = cyc;
     fill_seed = model.seed;
@@ -690,6 +701,7 @@ module evm_tb;
   localparam int CORE_DRAIN = 2;
   localparam int CORE_FILL = 3;
   localparam int CORE_RESPONSE = 4;
+  localparam int CORE_FIRST_SELECTS = 5;
   int core_op = 0;
   longint core_args[6] = '{0, 0, 0, 0, 0, 0};
   longint core_result = 0;
@@ -704,6 +716,7 @@ module evm_tb;
       CORE_HELD: held_body(int'(core_args[0]), int'(core_args[1]), int'(core_args[2]), core_result);
       CORE_DRAIN: drain_body();
       CORE_FILL: wait_fill_body(int'(core_args[0]));
+      CORE_FIRST_SELECTS: first_selects_body(int'(core_args[0]), core_result);
       default: wait_response_body(core_args[0]);
     endcase
     core_done++;
@@ -752,6 +765,91 @@ module evm_tb;
   task automatic check_reset_fill();
     if (fill_cycles < FILL_MIN || fill_cycles > FILL_MAX)
       fail($sformatf("fill after reset took %0d cycles, expected about %0d", fill_cycles, 1024 * POOL_DEPTH + 16));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // first fill writes
+  // ---------------------------------------------------------------------------
+
+  // Fill counts 0 to 15 are slot 0 of destinations 0 to 15, four to each slice, and they are
+  // written in the first cycles out of reset. Right after a fill every stamp is 0, so a select
+  // to one of them returns that write. A variable rather than a parameter, so that Verilator
+  // keeps the loops over them as loops.
+  int first_written = 16;
+
+  bit selects_held = 1'b0;
+  bit first_selects_busy = 1'b0;
+  longint first_select_time = -1;
+  longint last_first_select = -1;
+
+  function automatic logic [15:0] first_fill_value(int dest, logic [31:0] seed);
+    return entropy_hash(10'(dest), seed, 1'b0, 21'(dest));
+  endfunction
+
+  // A lost fill write leaves the record as it was, which shows only if it is not the fill value
+  function automatic void check_fill_visible(logic [31:0] seed, string what);
+    for (int d = 0; d < first_written; d++)
+      if (model.valid[d * POOL_DEPTH] && model.value[d * POOL_DEPTH] == first_fill_value(d, seed))
+        fail($sformatf("stimulus error: before %s slot 0 of dest %0d already holds its fill value %04h",
+                       what, d, first_fill_value(d, seed)));
+  endfunction
+
+  // Timeouts retire slot 0 of the first-written destinations, so they hold fresh values. The
+  // traffic then leaves them alone until the selects after the next fill have read them.
+  task automatic disturb_first_written(logic [31:0] seed);
+    longint t;
+    for (int d = 0; d < first_written; d++) begin
+      int r = d * POOL_DEPTH;
+      for (int tries = 0; tries < 8; tries++) begin
+        if (!model.valid[r] || model.value[r] != first_fill_value(d, seed) || model.refill_pending(d, 0)) break;
+        feedback_held(d, 0, KIND_TIMEOUT, t);
+      end
+      avoid_dests.push_back(d);
+    end
+    check_fill_visible(seed, "the fill");
+  endtask
+
+  // selects to the first-written destinations, held from inside a fill so the first one is
+  // taken in the first cycle with sel_ready high
+  task automatic first_selects_body(int count, output longint t_first);
+    longint limit = cyc + 40000;
+    t_first = -1;
+    if (!fill_wait) fail("bench error: the first selects were started outside a fill");
+    selects_held = 1'b1;
+    for (int i = 0; i < count && !failed; i++) begin
+      sel_valid = 1'b1;
+      sel_dest = 10'(i);
+      do tick(); while (!last_sel_fire && cyc < limit && !failed);
+      if (!last_sel_fire) fail($sformatf("select to dest %0d after the fill not taken", i));
+      if (i == 0) t_first = last_sel_time;
+      last_first_select = last_sel_time;
+    end
+    sel_valid = 1'b0;
+    selects_held = 1'b0;
+  endtask
+
+  task automatic start_first_selects();
+    first_selects_busy = 1'b1;
+    fork
+      begin
+        longint t;
+        core_call(CORE_FIRST_SELECTS, first_written, 0, 0, 0, 0, 0, t);
+        first_select_time = t;
+        first_selects_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic finish_first_selects(string what);
+    int keep[$];
+    wait (!first_selects_busy);
+    if (first_select_time != cyc0)
+      fail($sformatf("%s: first select to dest 0 taken in cycle %0d, the readies rose in cycle %0d",
+                     what, first_select_time, cyc0));
+    wait_response(last_first_select);
+    foreach (avoid_dests[i])
+      if (avoid_dests[i] >= first_written) keep.push_back(avoid_dests[i]);
+    avoid_dests = keep;
   endtask
 
   // both resets from time 0, released at odd points of their cycles
@@ -2034,7 +2132,15 @@ module evm_tb;
   task automatic background_traffic();
     while (background) begin
       tick();
-      if (background) drive_random_cycle();
+      if (background) begin
+        logic held_valid = sel_valid;
+        logic [9:0] held_dest = sel_dest;
+        drive_random_cycle();
+        if (selects_held) begin
+          sel_valid = held_valid;
+          sel_dest = held_dest;
+        end
+      end
     end
   endtask
 
@@ -2061,13 +2167,110 @@ module evm_tb;
     check_counters_exact("after traffic");
   endtask
 
+  // Selects and feedback to one slice in every cycle, each held until taken, from an empty
+  // block at even C. Rows 4 and up, and one ack or ECN per record, so nothing retires and the
+  // counts repeat exactly after every fill.
+  localparam int RATE_CYCLES = 100;
+
+  task automatic slice_rate(int slice, output int selects, output int feedbacks);
+    selects = 0;
+    feedbacks = 0;
+    align_parity(0);
+    for (int n = 0; n <= RATE_CYCLES; n++) begin
+      if (n > 0) begin
+        if (last_sel_fire) selects++;
+        if (last_fb_fire) feedbacks++;
+      end
+      if (n == RATE_CYCLES) break;
+      sel_valid = 1'b1;
+      sel_dest = 10'((4 + (5 * selects) % 252) * 4 + slice);
+      fb_valid = 1'b1;
+      fb_dest = 10'((4 + feedbacks) * 4 + slice);
+      fb_slot = 3'(feedbacks % POOL_DEPTH);
+      fb_kind = 2'(feedbacks % 2 == 0 ? KIND_ACK : KIND_ECN);
+      tick();
+    end
+    sel_valid = 1'b0;
+    fb_valid = 1'b0;
+    drain();
+  endtask
+
+  task automatic slice_rates(output int rates[8]);
+    for (int slice = 0; slice < 4; slice++) slice_rate(slice, rates[2 * slice], rates[2 * slice + 1]);
+  endtask
+
+  // rst_n falls `fall_ns` after a rising edge of clk and stays low for `width_ns`
+  task automatic reset_pulse(real fall_ns, real width_ns);
+    @(posedge clk);
+    #(fall_ns * 1ns);
+    if (expected.size() == 0) fail("stimulus error: no select response outstanding at the short reset");
+    core_reset_assert();
+    #((width_ns - 0.001) * 1ns);
+    core_reset_release();
+  endtask
+
+  // Spread traffic as in the workload, with non-ack feedback only, and the pulse in its 60th cycle
+  task automatic short_reset_round(real fall_ns, real width_ns, int baseline[8]);
+    int rates[8];
+    string what = $sformatf("core reset of %0.3f ns from %0.3f ns after an edge", width_ns, fall_ns);
+    step = {what, " in mid-traffic"};
+    disturb_first_written(SEED_RESET);
+    for (int i = 0; i < 80; i++) begin
+      int d;
+      int s;
+      tick();
+      if (i == 60) begin
+        check_fill_visible(SEED_RESET, "the short reset");
+        fork
+          reset_pulse(fall_ns, width_ns);
+        join_none
+      end
+      sel_valid = 1'b1;
+      sel_dest = 10'(slice_dest(int'(cyc % 4)));
+      fb_valid = 1'b1;
+      for (int tries = 0; tries < 16; tries++) begin
+        d = slice_dest(int'((cyc + 2) % 4));
+        s = rnd.below(POOL_DEPTH);
+        if (!model.refill_pending(d, s)) break;
+      end
+      fb_dest = 10'(d);
+      fb_slot = 3'(s);
+      fb_kind = 2'(1 + rnd.below(3));
+    end
+    tick();
+    sel_valid = 1'b0;
+    fb_valid = 1'b0;
+    if (!fill_wait) fail("bench error: the short reset did not start a fill");
+    start_first_selects();
+    finish_first_selects(what);
+    check_reset_fill();
+
+    // credits: every slice takes as many events as it did before any short reset
+    slice_rates(rates);
+    for (int slice = 0; slice < 4; slice++)
+      if (rates[2 * slice] != baseline[2 * slice] || rates[2 * slice + 1] != baseline[2 * slice + 1])
+        fail($sformatf("after the %s slice %0d took %0d selects and %0d feedbacks in %0d cycles, %0d and %0d before",
+                       what, slice, rates[2 * slice], rates[2 * slice + 1], RATE_CYCLES,
+                       baseline[2 * slice], baseline[2 * slice + 1]));
+    check_counters_exact({"after the ", what});
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     longint t;
     longint t_rise;
     int d_sel;
     int d_fb;
+    int baseline[8];
+    real pulse_fall[3] = '{0.3, 0.85, 0.3};
+    real pulse_width[3];
     start_block();
+
+    // slice rates with the registers at their defaults, as after every reset
+    step = "slice rates after the first fill";
+    slice_rates(baseline);
+    for (int slice = 0; slice < 4; slice++)
+      figure($sformatf("slice%0d_events_per_%0d_cycles", slice, RATE_CYCLES), baseline[2 * slice] + baseline[2 * slice + 1]);
     write_config(ADDR_STAMP_SHIFT, 0);
     set_thresholds(2, 2, 1);
 
@@ -2123,8 +2326,10 @@ module evm_tb;
     // reset before a SEED write reaches the core, falling late in a clk cycle under traffic:
     // the write lands after the fill started, so the fill keeps the default seed
     step = "reset before a write reaches the core";
+    disturb_first_written(SEED_RESET);
     start_background();
     wait_cycles(300);
+    check_fill_visible(SEED_RESET, "the long reset");
     reg_raise(1'b1, ADDR_SEED, 32'h1234_5678);
     @(posedge clk);
     #(0.7 * 1ns);
@@ -2135,11 +2340,13 @@ module evm_tb;
     fb_valid = 1'b0;
     #(0.31 * 1ns);
     core_reset_release();
+    start_first_selects();
     reg_wait_ack(REG_TIMEOUT, data);
     model.write_register(ADDR_SEED, 32'h1234_5678);
     reg_lower();
     wait_fill(20000);
     check_reset_fill();
+    finish_first_selects("long reset");
     if (fill_seed != SEED_RESET) fail("bench error: fill seed");
     expect_reg(ADDR_SEED, 32'h1234_5678, "SEED written across a core reset");
     traffic_check(600);
@@ -2201,6 +2408,11 @@ module evm_tb;
       expect_reg(ADDR_STAMP_SHIFT, 5, "STAMP_SHIFT written during a core reset");
       expect_reg(ADDR_TIMEOUT_THRESHOLD, 1, "TIMEOUT_THRESHOLD written before a core reset");
     end
+
+    // Short resets in mid-traffic: one period early in the cycle and just before an edge, and
+    // two periods. rst_n has a minimum width of one period.
+    pulse_width = '{period_ns, period_ns, 2.0 * period_ns};
+    foreach (pulse_fall[i]) short_reset_round(pulse_fall[i], pulse_width[i], baseline);
     random_traffic(400);
     finish_run();
   endtask
@@ -2225,6 +2437,7 @@ module evm_tb;
 
   task automatic test_reg_reset();
     logic [31:0] data;
+    longint t;
     int late;
     start_block();
     set_thresholds(2, 2, 1);
@@ -2232,6 +2445,7 @@ module evm_tb;
 
     // no loss feedback in the traffic, so LOSS_THRESHOLD writes leave it alone
     kind_weight = '{40, 35, 0, 25};
+    disturb_first_written(model.seed);
     start_background();
     reg_write_value(ADDR_LOSS_THRESHOLD, 4);
     late = reg_latency;
@@ -2288,6 +2502,13 @@ module evm_tb;
     check_counters_in_traffic();
     stop_background();
     drain();
+
+    // no fill: the disturbed records still answer
+    step = "records after register resets";
+    check_fill_visible(model.seed, "the selects after the register resets");
+    for (int d = 0; d < first_written; d++) send_select(d, t);
+    wait_response(t);
+    avoid_dests.delete();
     check_counters_exact("after register resets");
     finish_run();
   endtask
@@ -2416,13 +2637,16 @@ module evm_tb;
     step = "FILL with a new seed";
     new_seed = rnd.next();
     write_config(ADDR_SEED, new_seed);
+    check_fill_visible(new_seed, "the FILL");
     reg_write_value(ADDR_CONTROL, 1);
     fill_armed();
+    start_first_selects();
     wait_cycles(500);
     expect_status(STATUS_IDLE | 32'h1, 32'hFFFF_FFFB, "STATUS during a FILL");
     wait_fill(20000);
     figure("control_fill_cycles", fill_cycles);
     check_control_fill();
+    finish_first_selects("FILL");
     expect_reg(ADDR_CONTROL, 0, "CONTROL after FILL");
     check_counters_exact("after FILL");
     set_thresholds(2, 2, 1);
@@ -2444,11 +2668,14 @@ module evm_tb;
 
     // START under traffic: accepted events finish, the readies stay down through BIST and fill
     step = "BIST under traffic";
+    disturb_first_written(model.seed);
     start_background();
     wait_cycles(500);
+    check_fill_visible(model.seed, "BIST");
     bist_start = cyc;
     reg_write_value(ADDR_BIST_CONTROL, 1);
     fill_armed();
+    start_first_selects();
     model.bist_status = 0;
     expect_status(STATUS_IDLE | 32'h2, 32'hFFFF_FFFB, "STATUS during BIST");
     expect_reg(ADDR_BIST_STATUS, 32'h4000_0000, "BIST_STATUS during BIST");
@@ -2475,6 +2702,7 @@ module evm_tb;
       fail($sformatf("BIST done %0d cycles after START and the fill over after %0d, expected about 23000 plus the fill",
                      done_cycle - bist_start, cyc0 - bist_start));
     figure("bist_and_fill_cycles", cyc0 - bist_start);
+    finish_first_selects("BIST");
     wait_cycles(800);
     stop_background();
     drain();
@@ -2798,7 +3026,7 @@ module evm_tb;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "blacklist": watchdog_ns = 120000.0;
-      "core_reset": watchdog_ns = 100000.0;
+      "core_reset": watchdog_ns = 140000.0;
       "soak": watchdog_ns = 100000.0;
       "bist": watchdog_ns = 240000.0;
       "registers": watchdog_ns = 80000.0;

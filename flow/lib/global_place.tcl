@@ -28,32 +28,56 @@ if {[info exists place_density_margin]} {
   puts "padded cells [format %.0f [expr {$cell_area / 1e6}]] um2 over rows of [format %.0f [expr {$row_area / 1e6}]] um2, density $place_density"
 }
 
-global_placement -density $place_density -timing_driven -routability_driven \
-  -pad_left 1 -pad_right 1
-
 # registers placed beside the pin they drive
-# Each listed macro pin's driver, a register, is moved under the pin, so that the
-# wire from it is a few microns, and detailed placement makes it legal.
+# Each listed macro pin's driver, a register, is put under the pin and held there
+# through global placement, so that the wire from it is a few microns, and detailed
+# placement makes it legal. The kit's flops have only QN, so synthesis puts an inverter
+# after the register, and it moves too.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return {}
+}
+
+set pinned {}
 if {[info exists pin_registers]} {
   foreach pin_name $pin_registers {
     lassign [split $pin_name /] inst_name term_name
     set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set driver {}
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
+    set moved [list [driver_of $iterm]]
+    if {[lindex $moved 0] ne {} && [string match INV* [[[lindex $moved 0] getMaster] getName]]} {
+      foreach input [[lindex $moved 0] getITerms] {
+        if {[$input isInputSignal]} {
+          lappend moved [driver_of $input]
+        }
       }
     }
-    if {$driver eq {} || ![[$driver getMaster] isSequential]} {
+    set register [lindex $moved end]
+    if {$register eq {} || ![[$register getMaster] isSequential]} {
       error "$pin_name is not driven by a register"
     }
     set pin_box [$iterm getBBox]
-    set master [$driver getMaster]
-    set x [expr {[$pin_box xCenter] - [$master getWidth] / 2}]
-    set y [expr {[$pin_box yMin] - [dbu $pin_register_offset] - [$master getHeight]}]
-    $driver setLocation $x $y
-    puts "[$driver getName] placed at [microns $x] [microns $y] under $pin_name"
+    set x [$pin_box xCenter]
+    set y [expr {[$pin_box yMin] - [dbu $pin_register_offset]}]
+    foreach inst $moved {
+      set master [$inst getMaster]
+      set x [expr {$x - [$master getWidth]}]
+      $inst setLocation $x [expr {$y - [$master getHeight]}]
+      $inst setPlacementStatus FIRM
+      lappend pinned $inst
+      puts "[$inst getName] placed at [microns $x] [microns [expr {$y - [$master getHeight]}]] under $pin_name"
+    }
   }
+}
+
+global_placement -density $place_density -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
 }
 
 # scan chains by location

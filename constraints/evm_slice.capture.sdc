@@ -12,11 +12,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-# The top holds every edge at a slice input to 60 ps at SS, the budget of the plan's
-# timing budgets, and the fastest edge it can deliver is about 5 ps.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-set_input_transition -max 60 [all_inputs -no_clocks]
-set_input_transition -min 5 [all_inputs -no_clocks]
+# The top holds every edge at a slice input to 60 ps at SS (plan, input edges at the slice
+# boundary): a BUFx2 gives that into 7 fF of the top's wire, about 35 um, besides the
+# slice's own load. For hold the BUFx2 sits at the pin.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load -max 7 [all_inputs -no_clocks]
+set_load -min 0 [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # on-chip variation

@@ -441,9 +441,13 @@ the top can meet it from anywhere within about 75 um of the pin with a
 half, about 27 ps at that distance, so the limit binds at SS alone. For hold
 the fastest edge counts, a strong repeater right at the pin, about 5 ps at FF.
 
-The slice's mode constraints give every data input 60 ps for setup and 5 ps
-for hold (``set_input_transition -max`` and ``-min``), so its internal paths
-and its hold are closed for both. Its views are written with the same edges
+The slice's mode constraints keep the specification's ``BUFx2`` as the
+driver of every input and add 7 fF of load outside the pin for setup, which
+stands for about 35 um of the top's wire. That gives 55 to 66 ps at the
+slice's inputs at SS (28 ps at FF), and for hold, with no outside load, 10
+ps at SS and 5 ps at FF, so the slice's internal paths and its hold are
+closed for both ends of the budget. Its views are written with edges of 60
+ps for setup and 5 ps for hold
 (``constraints/evm_slice.model.sdc``) and carry ``max_transition : 60`` on
 every data input, which ``flow/lib/abstract.tcl`` adds, since the tool's
 model writer gives none. The top's repairs read that limit from the views in

@@ -260,3 +260,14 @@ in its floorplan and placement, passed in 27 minutes, beside a routing run
 of the top on the same machine. On commit 7304b6c, with the ECO's setup
 session, it passed in 21 minutes. On commit fc66efa, after release 1.0's
 records, it passed in 27 minutes (1,642 s).
+
+What grew is the flow part. Since commit 3f4e3df the floorplan and scan
+check reads the top's placed database, which needs the slice's routed views,
+so CI builds the slice to its final database (about 19 minutes of stage
+time) before the top's placement, and it ran only after the bench, mutant and
+coverage checks of both levels and the bound check. ``make test`` now runs
+those four parts side by side (``make -j4 test`` in ``.ci/run``), so the
+slice's build overlaps the mutants and no check is dropped. On commit
+df787b0 ``.ci/run`` passed in 1,403 s (23 minutes), on a machine that was
+also building and signing off the release candidate, so the time on an idle
+machine was not measured.

@@ -1,12 +1,12 @@
 name,figure,value
 evm_slice,bench_bank0_feedback_per_kcycle,494
 evm_slice,bench_bank1_feedback_per_kcycle,488
-evm_slice,bench_bist_and_fill_cycles,28749
-evm_slice,bench_bist_cycles,21611
+evm_slice,bench_bist_and_fill_cycles,28759
+evm_slice,bench_bist_cycles,21628
 evm_slice,bench_control_fill_cycles,8151
 evm_slice,bench_cycles,21646
 evm_slice,bench_feedback_per_kcycle,1000
-evm_slice,bench_fill_cycles,8211
+evm_slice,bench_fill_cycles,8213
 evm_slice,bench_full_queue_refills,48
 evm_slice,bench_hash_kernel_size,31
 evm_slice,bench_invalid_slot0_refill_seen_after_cycles,11
@@ -30,6 +30,10 @@ evm_slice,bench_select_per_kcycle,1000
 evm_slice,bench_shift_end_ns,2739
 evm_slice,bench_shift_register_acks,46
 evm_slice,bench_shift_start_ns,9
+evm_slice,bench_slice0_events_per_100_cycles,54
+evm_slice,bench_slice1_events_per_100_cycles,54
+evm_slice,bench_slice2_events_per_100_cycles,54
+evm_slice,bench_slice3_events_per_100_cycles,54
 evm_slice,bench_steady_cycles,12000
 evm_slice,bench_steady_end_ns,19068
 evm_slice,bench_steady_start_ns,8150
@@ -39,13 +43,13 @@ evm_slice,core_area_um2,6907.42
 evm_slice,die_area_um2,6962.24
 evm_slice,excepted_endpoints,0
 evm_slice,exceptions,6
-evm_slice,hold_slack_ns,0.010731
+evm_slice,hold_slack_ns,0.010007
 evm_slice,period_ns,0.909
 evm_slice,power_mw,29.1786
-evm_slice,setup_slack_ns,0.085716
+evm_slice,setup_slack_ns,0.063756
 evm_slice,synth_cells,6083
 evm_slice,timed_endpoints,6646
-evm_slice,wire_length_um,58960.3
+evm_slice,wire_length_um,64559.9
 evm_top,bench_bank0_feedback_per_kcycle,494
 evm_top,bench_bank1_feedback_per_kcycle,488
 evm_top,bench_bist_and_fill_cycles,28749

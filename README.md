@@ -101,7 +101,7 @@ Tools needed: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, KLayout, Verilator and Icarus Verilog, with the ASAP7
 platform in `$FLOW_HOME/platforms/asap7`.
 
-- `make test` is the test command: the bench with mutants and coverage at both
+- `make -j4 test` is the test command: the bench with mutants and coverage at both
   levels, the bench with the design's internal bounds bound in
   (`tests/cases/bound_check`), the slice through global placement with its
   gate, the early sign-off of both levels and the floorplan and scan checks.

@@ -11,9 +11,13 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-The figures below come from the release 1.0 run, ``make -j2 signoff`` from
-a clean checkout of commit db7155f, and its sign-off runs; a ``build/`` path
-in a ``figure-source`` comment is a file of that run's checkout. The tables
+The figures below come from the run of release 1.1's candidate, ``make -j2
+signoff`` from a clean checkout of commit df787b0, and its sign-off runs; a
+``build/`` path in a ``figure-source`` comment is a file of that run's
+checkout. The candidate is not released: the top misses setup by 13.1 ps in
+``capture`` and by 0.05 ps in ``func`` at SS, and eight slice inputs miss
+their edge limit (README, Status). Release 1.0's figures are in its run
+record. The tables
 marked as generated are rewritten by ``scripts/integration_tables`` from the
 hand-off LEFs and the sign-off reports, and every other figure carries a
 ``figure-source`` comment that names where it was taken from.
@@ -656,7 +660,7 @@ estimate.
      - Basis
    * - ``evm_top``
      - func, sustained workload
-     - 1.50
+     - 1.51
      - 10.5
      - estimate
    * - ``evm_top``
@@ -666,8 +670,8 @@ estimate.
      - estimate
    * - ``evm_slice``
      - func, sustained workload
-     - 0.48
-     - 3.4
+     - 0.47
+     - 3.3
      - estimate
    * - ``evm_slice``
      - shift, random data
@@ -719,11 +723,11 @@ flops, so the chip sees one clock pin with one insertion delay.
 .. figure-source: build/signoff/evm_top/report.json and build/signoff/evm_slice/report.json (clocks, port_skew items), and doc/plan.rst, Clock structure
 
 The mean insertion delay from the ``clk`` pin to the top's port registers is
-494 ps at SS, 348 ps at TT and 265 ps at FF, and a slice's own tree takes
-208 ps at SS, 145 ps at TT and 109 ps at FF from its ``clk`` pin to its port
+506 ps at SS, 356 ps at TT and 271 ps at FF, and a slice's own tree takes
+210 ps at SS, 146 ps at TT and 109 ps at FF from its ``clk`` pin to its port
 registers (estimates). In ``capture`` and ``shift``, where the register port runs on the
 core clock, the top's port registers, the register port's included, lie
-within 36.5 ps of each other at SS.
+within 38.2 ps of each other at SS.
 
 ``clk`` and ``reg_clk`` are asynchronous. Requests and completions cross as
 toggles through two-stage synchronizers, with address, data and read data
@@ -734,7 +738,7 @@ through a test clock mux, and ``reg_clk`` is unused.
 Resets
 ------
 
-.. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the release run (8,211)
+.. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the candidate run (8,213)
 
 Both resets are active low and asynchronous at the pins. Each is asserted at
 once and released through a synchronizer of its own clock: two stages for
@@ -1013,125 +1017,126 @@ estimate.
    * - ``evm_top``
      - func
      - SS
-     - +1.4
-     - +27.1
+     - -0.1
+     - +6.2
      - estimate
    * - ``evm_top``
      - func
      - TT
-     - +113.6
-     - +18.9
+     - +127.1
+     - +15.4
      - estimate
    * - ``evm_top``
      - func
      - FF
-     - +157.4
-     - +10.1
+     - +173.5
+     - +9.5
      - estimate
    * - ``evm_top``
      - capture
      - SS
-     - +1.4
-     - +14.3
+     - -13.1
+     - +5.5
      - estimate
    * - ``evm_top``
      - capture
      - TT
-     - +113.0
-     - +17.2
+     - +127.1
+     - +14.8
      - estimate
    * - ``evm_top``
      - capture
      - FF
-     - +157.0
-     - +10.1
+     - +173.5
+     - +9.5
      - estimate
    * - ``evm_top``
      - shift
      - SS
-     - +248.3
-     - +14.3
+     - +170.3
+     - +10.3
      - estimate
    * - ``evm_top``
      - shift
      - TT
-     - +428.3
-     - +17.2
+     - +399.2
+     - +12.2
      - estimate
    * - ``evm_top``
      - shift
      - FF
-     - +524.2
-     - +10.1
+     - +523.1
+     - +9.7
      - estimate
    * - ``evm_slice``
      - func
      - SS
-     - +85.7
-     - +25.7
+     - +63.8
+     - +27.2
      - estimate
    * - ``evm_slice``
      - func
      - TT
-     - +239.3
-     - +15.5
+     - +202.0
+     - +16.0
      - estimate
    * - ``evm_slice``
      - func
      - FF
-     - +287.8
-     - +10.7
+     - +263.9
+     - +10.0
      - estimate
    * - ``evm_slice``
      - capture
      - SS
-     - +85.7
-     - +25.7
+     - +63.8
+     - +27.2
      - estimate
    * - ``evm_slice``
      - capture
      - TT
-     - +239.3
-     - +15.5
+     - +202.0
+     - +16.0
      - estimate
    * - ``evm_slice``
      - capture
      - FF
-     - +287.8
-     - +10.7
+     - +263.9
+     - +10.0
      - estimate
    * - ``evm_slice``
      - shift
      - SS
-     - +1965.3
-     - +25.7
+     - +1909.9
+     - +27.2
      - estimate
    * - ``evm_slice``
      - shift
      - TT
-     - +2057.3
-     - +15.5
+     - +2020.0
+     - +16.0
      - estimate
    * - ``evm_slice``
      - shift
      - FF
-     - +2105.8
-     - +10.7
+     - +2081.9
+     - +10.0
      - estimate
 
 .. table timing end
 
-Both levels meet setup and hold in every mode at every corner as sign-off
-times them. Timed flat, the top with the netlists and parasitics of its four
-slices (``scripts/flat_timing`` in the release run) misses setup in
-``func`` at SS by 9.9 ps, on the reset from the core's synchronizer into
-slice 0's reset flop, and by 5.4 ps on the same path into slice 3; every
-other flat figure passes (capture +1.4 ps, hold +10.1 ps at worst). The
-slice's timing model gives its ``rst_n`` input one setup value, written for
-an ideal edge, while the top delivers a 194 ps edge there, so the model
-reads that input 58 ps early. The chip team should time the reset into the
-slices flat, or count that much margin on it; the miss is listed in the
-README's release note.
+As sign-off times them, the slice meets setup and hold in every mode at
+every corner, and the top meets all but setup at SS in ``capture`` (-13.1
+ps, from ``rst_n`` through the test-mode reset bypass and the core reset
+tree) and in ``func`` (-0.05 ps, the retire counter). Timed flat, the top
+with the netlists and parasitics of its four slices (``scripts/flat_timing``
+in the candidate run) misses on the same two paths, and its hold at SS is
+0.6 ps (``func``) and 1.4 ps (``capture``) short at the select port's input
+register. The reset into the slices, which release 1.0 missed flat by 9.9
+ps, now starts at a register beside each slice's pin and passes. Every
+other flat figure passes. The slices' views carry a 60 ps input slew limit,
+which the chip-level flow must keep at every slice input as the top's own
+flow does.
 
 Note that the kit's ICG view passes no rising clock edge in OpenSTA when
 case analysis holds its enable at 1. In ``func`` and ``capture`` every group

@@ -166,6 +166,33 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - release 1.0 rebuilt: clean checkout of commit db7155f, ``make top``, for the views-against-flat table (:doc:`reset_and_edges`)
+     - ``evm_top``
+     - routed, no sign-off; ``scripts/boundary_slack`` only
+     - views +48.3, flat -9.9 (func SS, ``u_slice0/rst_n``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 51,145 (453.2 x 112.9)
+   * - release 1.1 candidate: clean checkout of commit df787b0, ``make -j2 signoff`` (:doc:`release_1_1`)
+     - ``evm_slice``
+     - routed, whole sign-off (only ``record`` failed; SIGNOFF PASS, 28 passed, after recording, at commit 7e65cb1), shift power run
+     - +63.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.1 candidate: clean checkout of commit df787b0, ``make -j2 signoff`` (:doc:`release_1_1`)
+     - ``evm_top``
+     - routed, whole sign-off (SIGNOFF FAIL: ``slack``, ``electrical``, ``record``), shift power run
+     - -13.1 (capture), -0.05 (func)
+     - -43.9 (capture), -0.05 (func)
+     - +5.5 (capture, SS), +9.5 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -64,3 +64,36 @@ Before, on a rebuild of release 1.0 (commit db7155f) from a clean checkout
     shift    SS     setup    508             242.2 u_slice2/scan_in[1]                  2144.2   1902.0   u_slice0/bist_start                   295.0    238.3
     shift    SS     hold     504             167.2 u_slice2/scan_out[2]                  527.7    360.5   u_slice0/scan_out[1]                  306.7    142.0
 
+After, on the release 1.1 candidate (commit df787b0), from the same script::
+
+    mode     corner check   pins  worst views-flat at                                    views     flat   least flat slack at                   views     flat
+    capture  FF     setup    496               6.6 u_slice3/scan_out[1]                  181.5    174.9   u_slice3/scan_out[1]                  181.5    174.9
+    capture  FF     hold     496               9.2 u_slice2/cfg_ecn_threshold[1]         151.4    142.2   u_slice0/ret_value[3]                   9.5      3.2
+    capture  SS     setup    496              24.3 u_slice2/cfg_ecn_threshold[0]         336.3    312.0   u_slice3/scan_out[1]                   73.3     52.8
+    capture  SS     hold     496              18.2 u_slice2/cfg_ecn_threshold[1]         286.3    268.1   u_slice0/ret_value[3]                  30.1     16.4
+    func     FF     setup    496               7.2 u_slice3/scan_out[1]                  182.0    174.8   u_slice3/scan_out[1]                  182.0    174.8
+    func     FF     hold     496               9.2 u_slice2/cfg_ecn_threshold[1]         151.4    142.2   u_slice0/ret_value[3]                   9.5      3.2
+    func     SS     setup    496              24.3 u_slice2/cfg_ecn_threshold[0]         336.3    312.0   u_slice3/scan_out[1]                   74.5     52.8
+    func     SS     hold     496              18.2 u_slice2/cfg_ecn_threshold[1]         286.3    268.1   u_slice0/ret_value[3]                  30.1     16.4
+    shift    FF     setup    508             101.6 u_slice3/scan_in[1]                  2405.2   2303.6   u_slice3/bist_busy                    523.1    521.0
+    shift    FF     hold     508              91.8 u_slice3/scan_out[0]                  326.1    234.3   u_slice0/scan_out[1]                  177.1     86.1
+    shift    SS     setup    508             194.8 u_slice3/scan_in[1]                  2142.0   1947.2   u_slice0/bist_start                   170.3    160.2
+    shift    SS     hold     508             168.4 u_slice3/scan_out[0]                  519.9    351.5   u_slice0/scan_out[1]                  306.2    139.5
+
+In ``func`` and ``capture`` the views now read no slice pin more than 24.3 ps
+better than flat timing, against 93.1 and 219.0 ps before, and the pin with
+the least flat slack in each mode is no longer a reset input. The largest
+gaps left are at the eight ``cfg_*`` inputs whose routed edges exceed the
+slices' 60 ps limit (``runs/release_1_1.rst``), which sign-off now reports as
+slew misses instead of hiding them. At FF the gap is 9.2 ps at most.
+
+Shift is unchanged: the views read the slices' scan ports up to 195 ps
+(setup) and 168 ps (hold) better than flat timing, at both releases. Flat
+slack there is still large (the least is +139.5 ps hold at SS), so nothing
+misses, but the cause was not found in this run. The slice's views are
+written on its ``func`` clock alone, while in ``shift`` each slice runs on
+its own group clock, which may be the reason.
+
+Not checked here: the views-against-flat comparison was not run on a build
+with the flow's fix for the routed slews, so the ``cfg_*`` gap after that fix
+is not known.

@@ -52,12 +52,12 @@ evm_slice,timed_endpoints,6646
 evm_slice,wire_length_um,64559.9
 evm_top,bench_bank0_feedback_per_kcycle,494
 evm_top,bench_bank1_feedback_per_kcycle,488
-evm_top,bench_bist_and_fill_cycles,28749
-evm_top,bench_bist_cycles,21611
+evm_top,bench_bist_and_fill_cycles,28759
+evm_top,bench_bist_cycles,21628
 evm_top,bench_control_fill_cycles,8151
 evm_top,bench_cycles,21646
 evm_top,bench_feedback_per_kcycle,1000
-evm_top,bench_fill_cycles,8211
+evm_top,bench_fill_cycles,8213
 evm_top,bench_full_queue_refills,48
 evm_top,bench_hash_kernel_size,31
 evm_top,bench_invalid_slot0_refill_seen_after_cycles,11
@@ -81,6 +81,10 @@ evm_top,bench_select_per_kcycle,1000
 evm_top,bench_shift_end_ns,2739
 evm_top,bench_shift_register_acks,46
 evm_top,bench_shift_start_ns,9
+evm_top,bench_slice0_events_per_100_cycles,54
+evm_top,bench_slice1_events_per_100_cycles,54
+evm_top,bench_slice2_events_per_100_cycles,54
+evm_top,bench_slice3_events_per_100_cycles,54
 evm_top,bench_steady_cycles,12000
 evm_top,bench_steady_end_ns,19068
 evm_top,bench_steady_start_ns,8150
@@ -97,4 +101,4 @@ evm_top,power_mw,146.848
 evm_top,setup_slack_ns,0.001372
 evm_top,synth_cells,21073
 evm_top,timed_endpoints,22528
-evm_top,wire_length_um,305882
+evm_top,wire_length_um,299164

@@ -16,7 +16,7 @@ set_parasitic_estimates
 
 # The clock session trims latencies by the level's own script, in capture, where every
 # register is on the core clock.
-set sdc_mode [dict get {clock capture shift shift capture capture func func setup func} $mode]
+set sdc_mode [dict get {clock capture shift shift capture capture func func setup func setup_capture capture} $mode]
 set ::clock_tree_built 1
 set held [free_held_gates constraints/$design.$sdc_mode.sdc]
 read_sdc constraints/$design.$sdc_mode.sdc
@@ -51,10 +51,18 @@ set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : 
 
 if {$mode eq "clock"} {
   source [file join flow $design clock_eco.tcl]
-} elseif {$mode eq "setup"} {
+} elseif {$mode in {setup setup_capture}} {
   # Setup alone, on the wires that the func session patched: cells are only resized,
   # swapped to a faster threshold or given swapped pins, so no new net is judged on an
-  # estimate.
+  # estimate. The func session's slew repair judged its new nets on estimates, and some
+  # came out of the router over the slices' 60 ps limit, so slew is repaired again first
+  # on the routed wires. Capture gets a session of its own, because the func session's
+  # repeaters also sit on the reset tree that the test mode's bypass drives.
+  if {$mode eq "setup"} {
+    restrict_fast_cells 1
+    repair_design -slew_margin $slew_margin -cap_margin 10
+    restrict_fast_cells 0
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 } else {

@@ -17,76 +17,93 @@ holds the notes for chip integration.
 
 ## Status
 
-**Release 1.0 is commit db7155f.** Its run, `make -j2 signoff` from a clean
-checkout of that commit (`runs/release_1_0.rst`), built both levels from RTL
-to GDS and gave:
+**Release 1.0 is commit db7155f** (`runs/release_1_0.rst`). It gave SIGNOFF
+PASS at both levels in every mode, but the design was not signed off: flat
+timing at the top missed by 9.9 ps on the core reset into slice 0, which the
+slices' timing views read 58 ps early behind a 194 ps edge at their pins.
 
-- `evm_slice`: SIGNOFF PASS, 28 checks, in `func`, `capture` and `shift`;
-  its shift power run passes; every own check passes.
-- `evm_top`: SIGNOFF PASS, 29 checks, in every mode; its shift power run
-  passes; every own check passes but flat timing.
-- The hand-off views of both levels were written and read back: the slack of
-  every mode at SS and FF from the hand-off netlist, SPEF and standalone SDCs
-  equals sign-off's.
+**Release 1.1 is not made yet.** Its candidate, commit df787b0, fixes both
+causes of that miss, and its run, `make -j2 signoff` from a clean checkout
+(`runs/release_1_1.rst`), gave:
 
-The release contains the RTL, the constraints of each mode, the flow that
-builds both levels and their hand-off views (`make handoff`), the benches and
-checks, and the integration notes (`doc/integration.rst`).
+- `evm_slice`: every check passes but `record`, whose figures had moved as
+  expected; recorded, and run whole again on the same build from commit
+  7e65cb1, it gave SIGNOFF PASS (28 checks) in `func`, `capture` and
+  `shift`, and its shift power run passes.
+- `evm_top`: SIGNOFF FAIL. Setup misses by 13.1 ps in `capture` at SS on the
+  test-mode reset bypass through the core reset tree, and by 0.05 ps in
+  `func` on the retire counter; eight of the slices' `cfg_*` inputs have
+  edges of up to 121 ps against their new 60 ps limit. All 26 other checks
+  pass.
+- Flat timing: the reset paths into the slices pass, and the misses are the
+  top's own paths above, with flat hold 0.6 and 1.4 ps short at SS at the
+  select port's input register (`signoff/pending`).
 
-Listed misses (`signoff/pending`), where the design is not signed off:
+Changes since release 1.0, and why:
 
-- Flat timing at the top: timed flat with its four slices, setup in `func` at
-  SS misses by 9.9 ps on the reset from the core's synchronizer into slice
-  0's reset flop (5.4 ps into slice 3). The slice's timing model gives its
-  `rst_n` input one setup value written for an ideal edge, while the top
-  delivers a 194 ps edge there, so sign-off, which times the top with that
-  model, reads the path 58 ps early. Capture, shift and hold pass flat. Three
-  trials in the ECO, two slew limits at the slices' inputs and a strong
-  repeater at each slice's reset pin, left the worst reset path at -21.3,
-  -21.5 and -14.3 ps and were not kept (`runs/top_closure.rst`): the path is
-  about 550 ps of buffers and wire from the synchronizer at the strip's
-  centre to the slices at its ends, and closing it needs a change to the
-  reset's structure in the RTL.
-- Cell-count estimates: 6,083 cells a slice and about 21,000 at the top
-  against estimates of 24,000 and 16,000, at the largest accepted pool depth.
+- Slice resets. Each slice takes its reset from a register of its own beside
+  its `rst_n` pin, fed by the core's synchronizer one cycle ahead of the
+  top's reset, so the 550 ps run from the centre of the strip is now a whole
+  cycle between two registers of the top. Two hold stages keep the top in
+  reset for at least three cycles, so nothing a slice sends while it enters
+  reset reaches the top afterwards. The slices still leave reset one cycle
+  after the top. `rst_n` must now be low for at least one `clk` cycle, and
+  its release takes four `clk` edges. The change was reviewed again
+  (`doc/design_review.rst`, rows C1 to C5), and the bench shows that no
+  write to a slice is lost after any reset or fill.
+- Slice input edges. The plan derives a 60 ps budget at SS, the slice is
+  closed for it, its views carry it as `max_transition` on every data input,
+  and the top's repairs meet it from placement on. The top's own views
+  carry a 20 ps limit (`doc/integration.rst`).
+- The slice's placement density follows from its floorplan instead of a
+  fixed 0.62, which had packed its logic into the south-west. Its drop went
+  from 0.48% to 0.47% (VDD) and from 0.43% to 0.39% (VSS).
+- `make test` runs its parts side by side (`make -j4 test`).
+
+The fix for the top's misses is in the flow (`flow/lib/eco.tcl`): the ECO's
+last sessions repair slew again on the routed wires and time `capture` as
+well as `func`. @TRIAL@ The release needs a clean run of it.
+
+Listed misses (`signoff/pending`): the top's setup and input slew above,
+flat timing, and the cell-count estimates (6,083 cells a slice and about
+21,000 at the top against estimates of 24,000 and 16,000, at the largest
+accepted pool depth).
 
 Not run: sign-off's `lock` check is not applicable in a clone outside the
 project's folder; run in the working tree on the same limits it passes.
 `antenna` is not applicable (the kit has no antenna rules), and no GDS was
-read back beyond sign-off's own DRC and LVS. After the release run,
-`signoff run --release` on its build gave SIGNOFF PASS at both levels too
-(`runs/release_1_0.rst`).
+read back beyond sign-off's own DRC and LVS. `signoff run --release` was not
+run on the candidate.
 
 | Target | Slice | Top | Check |
 |---|---|---|---|
-| Setup at SS, 909 ps | +85.7 ps | +1.4 ps func and capture, shift +248.3 ps | sign-off `slack` |
-| Hold at FF | +10.7 ps | +10.1 ps; every mode passes at SS and FF | sign-off `slack` |
+| Setup at SS, 909 ps | +63.8 ps | **misses**: -0.05 ps func, -13.1 ps capture; shift +170.3 ps | sign-off `slack` |
+| Hold at FF | +10.0 ps | +9.5 ps; every mode passes at SS and FF | sign-off `slack` |
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
-| Clock-pin slew at TT, 60 ps | 15.7 ps | 52.0 ps | sign-off `clocks` |
-| Port-register skew, 45.5 ps | 10.4 ps | 36.5 ps | sign-off `clocks` |
-| Skew across the hierarchy, 100 ps | 24.2 ps | 89.7 ps SS, 59.9 ps FF, every mode | `scripts/clock_skew` |
-| Flat timing | passes | **misses**: setup -9.9 ps func SS (reset into slice 0), capture +1.4 ps; hold +10.1 ps | `scripts/flat_timing` |
-| Static drop at peak, 0.5% slice, 1.9% top | 0.48% func, 0.21% shift | 1.50% VDD, 1.43% VSS in func; 1.50%, 1.42% in shift | sign-off `ir`, power runs |
-| Hold buffers under 8% of cell area | 2.60% | 2.24% | `scripts/cell_mix.tcl` |
-| SLVT at most 25% of cells | 0.11% | 1.54% | `scripts/cell_mix.tcl` |
+| Clock-pin slew at TT, 60 ps | 16.7 ps | 52.2 ps | sign-off `clocks` |
+| Port-register skew, 45.5 ps | 7.3 ps | 38.2 ps | sign-off `clocks` |
+| Skew across the hierarchy, 100 ps | 25.3 ps SS, 17.2 ps FF | 83.8 ps SS, 49.2 ps FF, every mode | `scripts/clock_skew` |
+| Flat timing | passes | **misses**: setup -13.1 ps capture SS, -0.1 ps func SS; hold -1.4 ps capture SS | `scripts/flat_timing` |
+| Static drop at peak, 0.5% slice, 1.9% top | 0.47% func, 0.21% shift | 1.51% VDD, 1.44% VSS in func; 1.50% VDD, 1.42% VSS in shift | sign-off `ir`, power runs |
+| Slice input edges, 60 ps at SS | | **8 pins over**, up to 121 ps | sign-off `electrical` |
+| Hold buffers under 8% of cell area | 2.18% | 1.61% | `scripts/cell_mix.tcl` |
+| SLVT at most 25% of cells | 0.09% | 1.35% | `scripts/cell_mix.tcl` |
 | Slice utilization 53% | 52.8% at the floorplan | | `scripts/check_floorplan.tcl` |
 | 4:1 strip, channels at most 12 um | | 4.02:1 (453.2 x 112.9 um), 11.66 um channels, 11.8 um spine | `scripts/check_floorplan.tcl` |
-| At most 24 chains, within 10% | 3 of 308 to 309 | 11 of 322; 23 in all | `scripts/check_floorplan.tcl` |
+| At most 24 chains, within 10% | 3 of 308 to 309 | 11 of 322 to 323; 23 in all | `scripts/check_floorplan.tcl` |
 | 0011 flush through every chain | 3 of 3 | 23 of 23 | `scripts/scan_shift_sim` |
 | BIST on the final netlist, faults found | passes | passes, five faulty SRAMs each found | sign-off `gatesim`, bench `bist` |
-| Mutants, 85% (control 70%) | 27 of 30, control 17 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` |
+| Mutants, 85% (control 70%) | 27 of 30, control 17 of 20 | 26 of 30, control 17 of 20; the draw holds two mutants of the new reset logic, both caught | sign-off `mutants` |
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
-Every figure in the table comes from the release run of commit db7155f:
+Every figure in the table comes from the candidate run of commit df787b0:
 the sign-off checks and power runs of both levels, `scripts/own_checks` on
-its build, and the bench inside sign-off. The figures equal those in
-`runs/signoff.csv` (sign-off's `record` check passed at both levels).
-Outlines: the slice is 101.52 x 68.58 um (6,962 um2) and the top 453.168 x
-112.86 um (51,145 um2). Timing and power that rest on the SRAMs'
-typical-only views are estimates. The top's drop counts each slice at its own
-run's 29.2 mW.
+its build, and the bench inside sign-off. Outlines: the slice is 101.52 x
+68.58 um and the top 453.168 x 112.86 um. Timing and power that rest on the
+SRAMs' typical-only views are estimates. The top's drop counts each slice at
+its own run's 29.3 mW.
 
 The banks' LEF is a run-time copy of the kit's (`flow/views/bank_lef.tcl`):
 turned east-west, the kit's view gives the banks' pins no access point, so the

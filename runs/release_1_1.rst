@@ -54,6 +54,44 @@ Top misses
   router at 116 to 121 ps at SS. Nothing checks slew again on the routed
   wires.
 
+Trial of the flow's fix
+-----------------------
+
+``flow/lib/eco.tcl`` now repairs slew again on the routed wires at the start
+of the setup session, and a second resize-only setup session follows in
+``capture`` (``Makefile``). Both were tried on a copy of the candidate's
+routed top (its ``5_eco.odb``, after the old setup session): extraction,
+the new setup session (24 slew misses found, 19 buffers added, one cell
+resized), extraction, the capture session (two threshold swaps), and
+``flow/lib/final.tcl``. ``signoff run --only parasitics,slack,electrical``
+on that copy then gave every item of ``slack`` and ``electrical`` passing
+(it failed only on the two pending rows, which had nothing left under them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Candidate
+     - Trial
+   * - Setup, func / capture at SS (ps)
+     - -0.05 / -13.1
+     - +6.4 / +6.4
+   * - Setup, shift at SS (ps)
+     - +170.3
+     - +170.8
+   * - Hold at SS / FF (ps)
+     - +5.5 / +9.5
+     - +5.3 / +9.6
+   * - Slice inputs over 60 ps at SS
+     - 8 (up to 121 ps)
+     - 0
+
+The trial ran the new sessions after the old setup session, which a clean
+run of the flow does not, and the rest of sign-off, the own checks and a
+clean rebuild were not run on it. Flat timing on the copy passes setup in every mode (+6.4 ps at SS in
+``func`` and ``capture``) and still misses hold at SS by 1.1 ps (``func``)
+and 1.9 ps (``capture``) on the path from ``sel_dest[0]``, below.
+
 Flat timing
 -----------
 
@@ -63,9 +101,13 @@ worst setup paths are the two above, top-internal, at -0.1 ps in ``func`` and
 -13.1 ps in ``capture`` at SS. Flat hold at SS misses by 0.6 ps (``func``)
 and 1.4 ps (``capture``) at the select port's input register
 ``u_dispatch.select_dest[0]``, which sign-off, timed with the slices' views,
-passes at +6.2 and +5.5 ps. The likely cause, not yet checked, is that flat
-timing takes the port budgets from the mean clock arrival over all registers,
-the slices' included. Shift and every mode
+passes at +6.2 and +5.5 ps. The cause is the port reference, not the
+design: the SDC's ``at_mean_arrival`` picks the register nearest the mean
+clock arrival of every register in the session, and in the flat session that
+includes the slices' 3,700 flops, so the input delay of ``sel_dest`` counts
+from 455.9 ps (on the copy) where sign-off counts from 505.8 ps. The flat
+script must take sign-off's reference for the port paths; that was not done
+in this run. Shift and every mode
 at FF pass flat.
 
 ::

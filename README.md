@@ -37,7 +37,9 @@ causes of that miss, and its run, `make -j2 signoff` from a clean checkout
   pass.
 - Flat timing: the reset paths into the slices pass, and the misses are the
   top's own paths above, with flat hold 0.6 and 1.4 ps short at SS at the
-  select port's input register (`signoff/pending`).
+  select port's input register, where the flat session counts the port's
+  budget from a register 50 ps earlier than sign-off does
+  (`signoff/pending`).
 
 Changes since release 1.0, and why:
 
@@ -62,7 +64,11 @@ Changes since release 1.0, and why:
 
 The fix for the top's misses is in the flow (`flow/lib/eco.tcl`): the ECO's
 last sessions repair slew again on the routed wires and time `capture` as
-well as `func`. @TRIAL@ The release needs a clean run of it.
+well as `func`. Tried on a copy of the candidate's routed top, those two
+sessions brought setup to +6.4 ps in `func` and `capture` at SS, hold to
++5.3 ps, and every slice input under its limit, and sign-off's `slack` and
+`electrical` then passed (`runs/release_1_1.rst`). The release needs a clean
+run of the flow with them.
 
 Listed misses (`signoff/pending`): the top's setup and input slew above,
 flat timing, and the cell-count estimates (6,083 cells a slice and about

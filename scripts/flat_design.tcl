@@ -1,6 +1,7 @@
 # Flat design of one level at one mode and corner, for flat_timing.tcl and clock_skew.tcl
 #
-# MODE and CORNER (SS or FF) are set by the caller, BLOCK defaults to evm_top. TOP_VIEWS and
+# MODE and CORNER (SS or FF) are set by the caller, BLOCK defaults to evm_top, and SDC_DIR
+# names the constraints (the hand-off's, in scripts/own_checks). TOP_VIEWS and
 # SLICE_VIEWS are folders holding 6_final.v and 6_final.spef of each level, by default the
 # flow's own build/evm_top and build/evm_slice.
 
@@ -28,7 +29,14 @@ foreach name $levels {
     }
   }
 }
-set sdc [file join $sdc_dir $level.$mode.sdc]
+# A resolved SDC of the corner, as the hand-off holds it (scripts/resolve_sdc), comes first:
+# its port delays count from the register that sign-off chose on the level alone. Read in
+# the flat session, the mode's own SDC would choose among the slices' flops too, and time
+# the ports from a register 50 ps earlier at the top.
+set sdc [file join $sdc_dir $level.$mode.[string tolower $corner].sdc]
+if {![file exists $sdc]} {
+  set sdc [file join $sdc_dir $level.$mode.sdc]
+}
 if {![file exists $sdc]} {
   stop "missing $sdc"
 }

@@ -1130,10 +1130,10 @@ every corner, and the top meets all but setup at SS in ``capture`` (-13.1
 ps, from ``rst_n`` through the test-mode reset bypass and the core reset
 tree) and in ``func`` (-0.05 ps, the retire counter). Timed flat, the top
 with the netlists and parasitics of its four slices (``scripts/flat_timing``
-in the candidate run) misses on the same two paths, and its hold at SS is
-0.6 ps (``func``) and 1.4 ps (``capture``) short at the select port's input
-register, because the flat session counts that port's budget from a
-reference register 50 ps earlier than sign-off's. The reset into the slices, which release 1.0 missed flat by 9.9
+in the candidate run) misses on the same two paths. Its hold passes when
+the ports are timed from sign-off's reference register, as the hand-off's
+resolved SDCs give it (+5.5 ps at SS, and +3.2 ps at FF with the
+mode's own SDC). The reset into the slices, which release 1.0 missed flat by 9.9
 ps, now starts at a register beside each slice's pin and passes. Every
 other flat figure passes. The slices' views carry a 60 ps input slew limit,
 which the chip-level flow must keep at every slice input as the top's own

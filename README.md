@@ -36,10 +36,11 @@ causes of that miss, and its run, `make -j2 signoff` from a clean checkout
   edges of up to 121 ps against their new 60 ps limit. All 26 other checks
   pass.
 - Flat timing: the reset paths into the slices pass, and the misses are the
-  top's own paths above, with flat hold 0.6 and 1.4 ps short at SS at the
-  select port's input register, where the flat session counts the port's
-  budget from a register 50 ps earlier than sign-off does
-  (`signoff/pending`).
+  top's own setup paths above. Flat hold missed by 0.6 and 1.4 ps at SS at
+  the select port's input register because the flat session counted the
+  port's budget from a register 50 ps earlier than sign-off; the script now
+  reads the hand-off's resolved SDCs, and the same build then gives +6.2
+  and +5.5 ps.
 
 Changes since release 1.0, and why:
 
@@ -66,8 +67,9 @@ The fix for the top's misses is in the flow (`flow/lib/eco.tcl`): the ECO's
 last sessions repair slew again on the routed wires and time `capture` as
 well as `func`. Tried on a copy of the candidate's routed top, those two
 sessions brought setup to +6.4 ps in `func` and `capture` at SS, hold to
-+5.3 ps, and every slice input under its limit, and sign-off's `slack` and
-`electrical` then passed (`runs/release_1_1.rst`). The release needs a clean
++5.3 ps, and every slice input under its limit; sign-off's `slack` and
+`electrical` then passed, and so did flat timing in every mode at SS and FF
+(`runs/release_1_1.rst`). The release needs a clean
 run of the flow with them.
 
 Listed misses (`signoff/pending`): the top's setup and input slew above,
@@ -90,7 +92,7 @@ run on the candidate.
 | Clock-pin slew at TT, 60 ps | 16.7 ps | 52.2 ps | sign-off `clocks` |
 | Port-register skew, 45.5 ps | 7.3 ps | 38.2 ps | sign-off `clocks` |
 | Skew across the hierarchy, 100 ps | 25.3 ps SS, 17.2 ps FF | 83.8 ps SS, 49.2 ps FF, every mode | `scripts/clock_skew` |
-| Flat timing | passes | **misses**: setup -13.1 ps capture SS, -0.1 ps func SS; hold -1.4 ps capture SS | `scripts/flat_timing` |
+| Flat timing | passes | **misses**: setup -13.1 ps capture SS, -0.1 ps func SS; hold passes, +3.2 ps at FF and +5.5 ps at SS with sign-off's port reference | `scripts/flat_timing` |
 | Static drop at peak, 0.5% slice, 1.9% top | 0.47% func, 0.21% shift | 1.51% VDD, 1.44% VSS in func; 1.50% VDD, 1.42% VSS in shift | sign-off `ir`, power runs |
 | Slice input edges, 60 ps at SS | | **8 pins over**, up to 121 ps | sign-off `electrical` |
 | Hold buffers under 8% of cell area | 2.18% | 1.61% | `scripts/cell_mix.tcl` |

@@ -153,13 +153,13 @@ uses.
    * - 2
      - top
      - 0
-     - 322
+     - 323
      - ``scan_in[2]``
      - ``scan_out[2]``
      -
-     - 322
+     - 323
      - 0
-     - true
+     - inverted
    * - 3
      - top
      - 0
@@ -183,13 +183,13 @@ uses.
    * - 5
      - top
      - 0
-     - 322
+     - 323
      - ``scan_in[5]``
      - ``scan_out[5]``
      -
-     - 322
+     - 323
      - 0
-     - true
+     - inverted
    * - 6
      - top
      - 0
@@ -213,13 +213,13 @@ uses.
    * - 8
      - top
      - 0
-     - 322
+     - 323
      - ``scan_in[8]``
      - ``scan_out[8]``
      -
-     - 322
+     - 323
      - 0
-     - true
+     - inverted
    * - 9
      - top
      - 0
@@ -233,13 +233,13 @@ uses.
    * - 10
      - top
      - 0
-     - 322
+     - 323
      - ``scan_in[10]``
      - ``scan_out[10]``
      -
-     - 322
+     - 323
      - 0
-     - true
+     - inverted
    * - 11
      - ``u_slice0``
      - 1
@@ -361,8 +361,8 @@ uses.
      - 0
      - inverted
 
-The 23 chains hold 7,246 scan flops, 308 to 322 a chain, so the longest is
-4.5% above the shortest.
+The 23 chains hold 7,250 scan flops, 308 to 323 a chain, so the longest is
+4.9% above the shortest.
 
 .. chain table end
 

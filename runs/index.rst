@@ -193,6 +193,15 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - trial: slew pass on routed wires and a capture setup session after the ECO, on a copy of the candidate's routed top (:doc:`release_1_1`); the flow's fix, awaiting a clean run
+     - ``evm_top``
+     - routed, sign-off ``slack`` and ``electrical`` only (pass), flat timing (pass)
+     - +6.4
+     - 0
+     - +5.3 (capture, SS), +9.6 (FF)
+     - 0
+     - not run
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -69,8 +69,8 @@ well as `func`. Tried on a copy of the candidate's routed top, those two
 sessions brought setup to +6.4 ps in `func` and `capture` at SS, hold to
 +5.3 ps, and every slice input under its limit; sign-off's `slack` and
 `electrical` then passed, and so did flat timing in every mode at SS and FF
-(`runs/release_1_1.rst`). The release needs a clean
-run of the flow with them.
+(`runs/release_1_1.rst`). The release needs a clean run of the flow with
+them.
 
 Listed misses (`signoff/pending`): the top's setup and input slew above,
 flat timing, and the cell-count estimates (6,083 cells a slice and about

@@ -305,5 +305,5 @@ coverage checks of both levels and the bound check. ``make test`` now runs
 those four parts side by side (``make -j4 test`` in ``.ci/run``), so the
 slice's build overlaps the mutants and no check is dropped. On commit
 df787b0 ``.ci/run`` passed in 1,403 s (23 minutes), on a machine that was
-also building and signing off the release candidate, so the time on an idle
-machine was not measured.
+also building and signing off the release candidate. On commit 054ebb0, with
+nothing else running, it passed in 1,224 s (20 minutes).

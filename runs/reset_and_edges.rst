@@ -46,53 +46,60 @@ slices' netlists and parasitics, and compares the worst path through every
 slice pin. The table gives the largest amount by which the views read a pin
 better than flat timing, and the pin with the least flat slack.
 
-Before, on a rebuild of release 1.0 (commit db7155f) from a clean checkout
-(``make top``, whose flat figure at the reset pin equals the release run's
--9.9 ps)::
+Both sessions read the hand-off's resolved SDC of the mode and corner, so
+that a port's budget counts from the register that sign-off chose on the top
+alone. Before, on a rebuild of release 1.0 (commit db7155f) from a clean
+checkout (``make top``, whose flat figure at the reset pin equals the release
+run's -9.9 ps), with that build's resolved SDCs::
 
     mode     corner check   pins  worst views-flat at                                    views     flat   least flat slack at                   views     flat
-    capture  FF     setup    496             126.1 u_slice0/rst_n                        435.6    309.5   u_slice3/scan_out[2]                  156.9    153.9
+    capture  FF     setup    496             126.1 u_slice0/rst_n                        435.6    309.5   u_slice3/scan_out[2]                  157.0    153.8
     capture  FF     hold     492               7.9 u_slice3/bist_busy                    180.6    172.7   u_slice2/resp_tag[1]                   31.5     24.2
     capture  SS     setup    496             219.0 u_slice0/rst_n                        246.7     27.7   u_slice3/rst_n                        233.3     27.1
     capture  SS     hold     492              16.4 u_slice1/ev_row[0]                    108.8     92.4   u_slice0/ret_value[3]                  63.4     49.8
-    func     FF     setup    496              55.5 u_slice3/ev_fresh_value[11]           577.3    521.8   u_slice3/scan_out[2]                  157.2    153.8
+    func     FF     setup    496              55.5 u_slice3/ev_fresh_value[11]           577.3    521.8   u_slice3/scan_out[2]                  157.4    154.2
     func     FF     hold     496               7.9 u_slice3/bist_busy                    180.6    172.7   u_slice2/resp_tag[1]                   31.5     24.2
     func     SS     setup    496              93.1 u_slice3/cfg_loss_threshold[2]        387.1    294.0   u_slice0/rst_n                         48.3     -9.9
     func     SS     hold     496              16.4 u_slice1/ev_row[0]                    108.8     92.4   u_slice0/ret_value[3]                  63.4     49.8
-    shift    FF     setup    508             131.4 u_slice3/scan_in[0]                  2439.3   2307.9   u_slice0/bist_start                   556.7    516.6
-    shift    FF     hold     504              92.4 u_slice2/scan_out[2]                  336.3    243.9   u_slice0/scan_out[1]                  171.3     80.8
-    shift    SS     setup    508             242.2 u_slice2/scan_in[1]                  2144.2   1902.0   u_slice0/bist_start                   295.0    238.3
-    shift    SS     hold     504             167.2 u_slice2/scan_out[2]                  527.7    360.5   u_slice0/scan_out[1]                  306.7    142.0
+    shift    FF     setup    508             126.1 u_slice0/rst_n                       4071.6   3945.5   u_slice0/bist_start                   556.7    516.6
+    shift    FF     hold     504               7.9 u_slice3/bist_busy                   3816.6   3808.7   u_slice0/scan_in[0]                    30.9     23.2
+    shift    SS     setup    508             219.0 u_slice0/rst_n                       3882.7   3663.7   u_slice0/bist_start                   295.0    238.3
+    shift    SS     hold     504              16.4 u_slice1/ev_row[0]                   2835.8   2819.4   u_slice3/scan_in[0]                    67.9     84.0
 
 After, on the release 1.1 candidate (commit df787b0), from the same script::
 
     mode     corner check   pins  worst views-flat at                                    views     flat   least flat slack at                   views     flat
-    capture  FF     setup    496               6.6 u_slice3/scan_out[1]                  181.5    174.9   u_slice3/scan_out[1]                  181.5    174.9
+    capture  FF     setup    496               6.5 u_slice1/bist_start                   566.7    560.2   u_slice3/scan_out[1]                  181.9    178.5
     capture  FF     hold     496               9.2 u_slice2/cfg_ecn_threshold[1]         151.4    142.2   u_slice0/ret_value[3]                   9.5      3.2
-    capture  SS     setup    496              24.3 u_slice2/cfg_ecn_threshold[0]         336.3    312.0   u_slice3/scan_out[1]                   73.3     52.8
+    capture  SS     setup    496              24.3 u_slice2/cfg_ecn_threshold[0]         336.3    312.0   u_slice3/scan_out[1]                   73.2     65.9
     capture  SS     hold     496              18.2 u_slice2/cfg_ecn_threshold[1]         286.3    268.1   u_slice0/ret_value[3]                  30.1     16.4
-    func     FF     setup    496               7.2 u_slice3/scan_out[1]                  182.0    174.8   u_slice3/scan_out[1]                  182.0    174.8
+    func     FF     setup    496               6.5 u_slice1/bist_start                   566.7    560.2   u_slice3/scan_out[1]                  182.4    179.0
     func     FF     hold     496               9.2 u_slice2/cfg_ecn_threshold[1]         151.4    142.2   u_slice0/ret_value[3]                   9.5      3.2
-    func     SS     setup    496              24.3 u_slice2/cfg_ecn_threshold[0]         336.3    312.0   u_slice3/scan_out[1]                   74.5     52.8
+    func     SS     setup    496              24.3 u_slice2/cfg_ecn_threshold[0]         336.3    312.0   u_slice3/scan_out[1]                   74.9     67.6
     func     SS     hold     496              18.2 u_slice2/cfg_ecn_threshold[1]         286.3    268.1   u_slice0/ret_value[3]                  30.1     16.4
-    shift    FF     setup    508             101.6 u_slice3/scan_in[1]                  2405.2   2303.6   u_slice3/bist_busy                    523.1    521.0
-    shift    FF     hold     508              91.8 u_slice3/scan_out[0]                  326.1    234.3   u_slice0/scan_out[1]                  177.1     86.1
-    shift    SS     setup    508             194.8 u_slice3/scan_in[1]                  2142.0   1947.2   u_slice0/bist_start                   170.3    160.2
-    shift    SS     hold     508             168.4 u_slice3/scan_out[0]                  519.9    351.5   u_slice0/scan_out[1]                  306.2    139.5
+    shift    FF     setup    508               6.5 u_slice1/bist_start                  1475.7   1469.2   u_slice3/bist_busy                    523.1    521.0
+    shift    FF     hold     508               9.4 u_slice0/scan_in[0]                    32.9     23.5   u_slice3/scan_in[0]                    20.8     16.1
+    shift    SS     setup    508              24.3 u_slice2/cfg_ecn_threshold[0]        2154.3   2130.0   u_slice0/bist_start                   170.3    160.2
+    shift    SS     hold     508              18.2 u_slice2/cfg_ecn_threshold[1]        2104.3   2086.1   u_slice3/scan_in[0]                    22.1     13.4
 
-In ``func`` and ``capture`` the views now read no slice pin more than 24.3 ps
-better than flat timing, against 93.1 and 219.0 ps before, and the pin with
-the least flat slack in each mode is no longer a reset input. The largest
-gaps left are at the eight ``cfg_*`` inputs whose routed edges exceed the
-slices' 60 ps limit (``runs/release_1_1.rst``), which sign-off now reports as
-slew misses instead of hiding them. At FF the gap is 9.2 ps at most.
+In every mode the views now read no slice pin more than 24.3 ps better than
+flat timing at SS, against 93.1 ps (``func``) and 219.0 ps (``capture``,
+``shift``) before, and the pin with the least flat slack is no longer a
+reset input. The largest gaps left are at the eight ``cfg_*`` inputs whose
+routed edges exceed the slices' 60 ps limit (``runs/release_1_1.rst``),
+which sign-off now reports as slew misses instead of hiding them. At FF the
+gap is 9.4 ps at most.
 
-Shift is unchanged: the views read the slices' scan ports up to 195 ps
-(setup) and 168 ps (hold) better than flat timing, at both releases. Flat
-slack there is still large (the least is +139.5 ps hold at SS), so nothing
-misses, but the cause was not found in this run. The slice's views are
-written on its ``func`` clock alone, while in ``shift`` each slice runs on
-its own group clock, which may be the reason.
+A first version of both tables read the mode's own SDC in each session. In
+``shift`` it showed the views reading the slices' scan ports up to 195 ps
+(setup) and 168 ps (hold) better than flat timing, at both releases. That
+came from the port reference, not the slices: ``at_mean_arrival`` picks the
+register nearest the mean arrival of the port's clock, and a slice's group
+clock (``shift_slice0`` to ``shift_slice3``) reaches only that slice. With
+the views the register is the slice's ``clk`` pin, flat it is a flop behind
+the slice's own tree, about 190 ps later at SS, and every scan port's budget
+moved with it. With the resolved SDCs the scan ports differ by less than
+10 ps.
 
 Not checked here: the views-against-flat comparison was not run on a build
 with the flow's fix for the routed slews, so the ``cfg_*`` gap after that fix

@@ -92,7 +92,7 @@ evm_top,bench_window_case_cycles,40
 evm_top,cell_area_um2,3789.62
 evm_top,core_area_um2,50899.8
 evm_top,die_area_um2,51144.5
-evm_top,excepted_endpoints,3342
+evm_top,excepted_endpoints,3350
 evm_top,exceptions,19
 evm_top,hold_slack_ns,0.010134
 evm_top,max_delays_ns,15.454

@@ -134,12 +134,14 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/5_route
 # ECO on the routed database: hold in each test mode, then slew, hold and setup in func,
 # each on the wires as routed
 # The top first trims its clock latencies as routed (flow/evm_top/clock_eco.tcl), and
-# ends with two setup sessions on the wires that the func session patched, func then
-# capture, which only resize and swap cells: the func session's slew repair put a BUFx2
-# on the core reset's tree, whose routed net cost 49 ps of setup that its estimate did not
-# show, and the capture path through the reset bypass runs on that tree too. The func
-# one first repairs slew again on the routed wires, since some of the func session's new
-# nets came out of the router over the slices' input limit.
+# ends with three setup sessions on the wires that the func session patched, func,
+# capture and func again, which only resize and swap cells: the func session's slew repair
+# put a BUFx2 on the core reset's tree, whose routed net cost 49 ps of setup that its
+# estimate did not show, and the capture path through the reset bypass runs on that tree
+# too. The first one repairs slew again on the routed wires, since some of the func
+# session's new nets came out of the router over the slices' input limit. The last one
+# swaps no pins and keeps the wires of cells that only change threshold, so that what it
+# repairs is judged on routed wires.
 ECO_START_evm_slice := 5_route
 ECO_START_evm_top := 5_eco_clock
 ECO_SETUP_evm_top := 1
@@ -167,6 +169,8 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/5_eco
 	$(if $(ECO_SETUP_$*),$(call run,$*,5_eco_setup,MODE=setup FROM=5_eco TO=5_eco $(OPENROAD) flow/lib/eco.tcl))
 	$(if $(ECO_SETUP_$*),$(call run,$*,5_extract_setup,STAGE=5_eco $(OPENROAD) flow/lib/extract.tcl))
 	$(if $(ECO_SETUP_$*),$(call run,$*,5_eco_setup_capture,MODE=setup_capture FROM=5_eco TO=5_eco $(OPENROAD) flow/lib/eco.tcl))
+	$(if $(ECO_SETUP_$*),$(call run,$*,5_extract_setup_capture,STAGE=5_eco $(OPENROAD) flow/lib/extract.tcl))
+	$(if $(ECO_SETUP_$*),$(call run,$*,5_eco_setup_last,MODE=setup_last FROM=5_eco TO=5_eco $(OPENROAD) flow/lib/eco.tcl))
 
 # final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/6_final: flow/lib/final.tcl flow/%/setup.tcl $(LIB_TCL) constraints/%.flow.sdc \

@@ -175,7 +175,7 @@ Runs
      - not read
      - not read
      - 51,145 (453.2 x 112.9)
-   * - release 1.1 candidate: clean checkout of commit df787b0, ``make -j2 signoff`` (:doc:`release_1_1`)
+   * - release 1.1 candidate: clean checkout of commit df787b0, ``make -j2 signoff`` (:doc:`release_1_1_candidate`)
      - ``evm_slice``
      - routed, whole sign-off (only ``record`` failed; SIGNOFF PASS, 28 passed, after recording, at commit 7e65cb1), shift power run
      - +63.8
@@ -184,7 +184,7 @@ Runs
      - 0
      - 0
      - 6,962 (101.5 x 68.6)
-   * - release 1.1 candidate: clean checkout of commit df787b0, ``make -j2 signoff`` (:doc:`release_1_1`)
+   * - release 1.1 candidate: clean checkout of commit df787b0, ``make -j2 signoff`` (:doc:`release_1_1_candidate`)
      - ``evm_top``
      - routed, whole sign-off (SIGNOFF FAIL: ``slack``, ``electrical``, ``record``), shift power run
      - -13.1 (capture), -0.05 (func)
@@ -193,7 +193,7 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
-   * - trial: slew pass on routed wires and a capture setup session after the ECO, on a copy of the candidate's routed top (:doc:`release_1_1`); the flow's fix, awaiting a clean run
+   * - trial: slew pass on routed wires and a capture setup session after the ECO, on a copy of the candidate's routed top (:doc:`release_1_1_candidate`); the flow's fix, awaiting a clean run
      - ``evm_top``
      - routed, sign-off ``slack`` and ``electrical`` only (pass), flat timing (pass)
      - +6.4

@@ -86,7 +86,7 @@ In every mode the views now read no slice pin more than 24.3 ps better than
 flat timing at SS, against 93.1 ps (``func``) and 219.0 ps (``capture``,
 ``shift``) before, and the pin with the least flat slack is no longer a
 reset input. The largest gaps left are at the eight ``cfg_*`` inputs whose
-routed edges exceed the slices' 60 ps limit (``runs/release_1_1.rst``),
+routed edges exceed the slices' 60 ps limit (``runs/release_1_1_candidate.rst``),
 which sign-off now reports as slew misses instead of hiding them. At FF the
 gap is 9.4 ps at most.
 

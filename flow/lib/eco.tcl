@@ -16,7 +16,8 @@ set_parasitic_estimates
 
 # The clock session trims latencies by the level's own script, in capture, where every
 # register is on the core clock.
-set sdc_mode [dict get {clock capture shift shift capture capture func func setup func setup_capture capture} $mode]
+set sdc_mode [dict get {clock capture shift shift capture capture func func setup func setup_capture capture
+  setup_last func} $mode]
 set ::clock_tree_built 1
 set held [free_held_gates constraints/$design.$sdc_mode.sdc]
 read_sdc constraints/$design.$sdc_mode.sdc
@@ -51,6 +52,14 @@ set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : 
 
 if {$mode eq "clock"} {
   source [file join flow $design clock_eco.tcl]
+} elseif {$mode eq "setup_last"} {
+  # The last setup session swaps pins no more and keeps the wires of cells that only change
+  # threshold. A pin swap moves a net onto other pins but is judged on its old wires, and
+  # in one run the router then took back 21 ps that the session had counted. The kit's
+  # threshold variants share one layout but for the implant, so a swap there changes
+  # nothing for the router, and its slack here is the routed slack.
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
 } elseif {$mode in {setup setup_capture}} {
   # Setup alone, on the wires that the func session patched: cells are only resized,
   # swapped to a faster threshold or given swapped pins, so no new net is judged on an
@@ -98,14 +107,28 @@ if {$mode eq "clock"} {
 
 # Unchanged cells are locked, so that legalizing moves only the new and resized ones.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] ne $now && $mode eq "setup_last"} {
+    set was [dict get $before $name]
+    set same_place [expr {[lrange $was 1 end] eq [lrange $now 1 end]}]
+    set same_cell [expr {[regsub {_ASAP7_75t_(R|L|SL)$} [lindex $was 0] {}]
+                         eq [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] {}]}]
+    if {$same_place && $same_cell} {
+      incr swapped
+      dict set before $name $now
+    }
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+if {$mode eq "setup_last"} {
+  puts "mode $mode: $swapped cells swapped threshold in place"
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -135,8 +135,9 @@ platform in `$FLOW_HOME/platforms/asap7`.
   repaired in `shift` and `capture` with their own SDCs, and after routing a
   scripted ECO repairs each mode on extracted parasitics (`flow/lib/modes.tcl`,
   `flow/lib/eco.tcl`). At the top it first trims the clock latencies as
-  routed (`flow/evm_top/clock_eco.tcl`) and ends with a setup session that
-  only resizes and swaps cells.
+  routed (`flow/evm_top/clock_eco.tcl`) and ends with three setup sessions
+  that only resize and swap cells, the last of which keeps the wires of
+  cells that change threshold only, so that it judges them as routed.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
   standalone SDCs of each mode and corner (`scripts/resolve_sdc`, checked
   against the originals) and the chain tables to `build/handoff/`.

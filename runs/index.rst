@@ -202,6 +202,33 @@ Runs
      - 0
      - not run
      - 51,145 (453.2 x 112.9)
+   * - release 1.1, second candidate: clean checkout of commit 37e90a5, ``make -j2 signoff`` (:doc:`release_1_1`)
+     - ``evm_slice``
+     - routed, whole sign-off (SIGNOFF PASS, 28 passed), shift power run, own checks pass
+     - +63.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.1, second candidate: clean checkout of commit 37e90a5, ``make -j2 signoff`` (:doc:`release_1_1`)
+     - ``evm_top``
+     - routed, whole sign-off (SIGNOFF FAIL: ``record``, and ``electrical`` only on its emptied pending row; ``slack`` open), shift power run, own checks but flat timing (-5.9 ps)
+     - -5.9 (func, capture)
+     - -7.5
+     - +5.1 (capture, SS), +9.6 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
+   * - trial: third setup session (``setup_last``) on a copy of the second candidate's routed top (:doc:`release_1_1`)
+     - ``evm_top``
+     - routed, sign-off ``parasitics``, ``slack``, ``electrical`` and ``clocks`` only (pass)
+     - +5.0
+     - 0
+     - +5.1 (capture, SS), +9.6 (FF)
+     - 0
+     - not run
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -22,25 +22,17 @@ PASS at both levels in every mode, but the design was not signed off: flat
 timing at the top missed by 9.9 ps on the core reset into slice 0, which the
 slices' timing views read 58 ps early behind a 194 ps edge at their pins.
 
-**Release 1.1 is not made yet.** Its candidate, commit df787b0, fixes both
-causes of that miss, and its run, `make -j2 signoff` from a clean checkout
-(`runs/release_1_1.rst`), gave:
-
-- `evm_slice`: every check passes but `record`, whose figures had moved as
-  expected; recorded, and run whole again on the same build from commit
-  7e65cb1, it gave SIGNOFF PASS (28 checks) in `func`, `capture` and
-  `shift`, and its shift power run passes.
-- `evm_top`: SIGNOFF FAIL. Setup misses by 13.1 ps in `capture` at SS on the
-  test-mode reset bypass through the core reset tree, and by 0.05 ps in
-  `func` on the retire counter; eight of the slices' `cfg_*` inputs have
-  edges of up to 121 ps against their new 60 ps limit. All 26 other checks
-  pass.
-- Flat timing: the reset paths into the slices pass, and the misses are the
-  top's own setup paths above. Flat hold missed by 0.6 and 1.4 ps at SS at
-  the select port's input register because the flat session counted the
-  port's budget from a register 50 ps earlier than sign-off; the script now
-  reads the hand-off's resolved SDCs, and the same build then gives +6.2
-  and +5.5 ps.
+**Release 1.1 is not made yet.** Its second candidate, commit 37e90a5,
+built from a clean checkout by `make -j2 signoff` (`runs/release_1_1.rst`),
+gave SIGNOFF PASS at `evm_slice` in every mode with its shift power run,
+and at `evm_top` missed setup by 5.9 ps at SS in `func` and `capture` on
+the retire counter; flat timing misses on the same two endpoints and on
+nothing else, and every other own check passes. The cause was the ECO's
+last session, whose pin swaps were judged on the nets' old wires; the
+router took back 21 ps. A third setup session that swaps no pins and keeps
+the wires of threshold swaps brought a copy of that routed top to +5.0 ps
+(sign-off `slack`, `electrical` and `clocks` pass). The clean run of commit
+fca8d32, which has that session, is the release run.
 
 Changes since release 1.0, and why:
 
@@ -56,47 +48,44 @@ Changes since release 1.0, and why:
   write to a slice is lost after any reset or fill.
 - Slice input edges. The plan derives a 60 ps budget at SS, the slice is
   closed for it, its views carry it as `max_transition` on every data input,
-  and the top's repairs meet it from placement on. The top's own views
-  carry a 20 ps limit (`doc/integration.rst`).
+  and the top's repairs meet it from placement on and again on the routed
+  wires. The top's own views carry a 20 ps limit (`doc/integration.rst`).
+  The views now read no slice pin more than 24.3 ps better than flat timing,
+  against 219.0 ps at release 1.0 (`runs/reset_and_edges.rst`).
 - The slice's placement density follows from its floorplan instead of a
   fixed 0.62, which had packed its logic into the south-west. Its drop went
   from 0.48% to 0.47% (VDD) and from 0.43% to 0.39% (VSS).
+- The top's ECO ends with three setup sessions on the routed wires, `func`,
+  `capture` and `func` again, the last without pin swaps.
+- Flat timing reads the hand-off's resolved SDCs, so that a port's budget
+  counts from the register that sign-off chose, not from one inside a slice.
 - `make test` runs its parts side by side (`make -j4 test`).
 
-The fix for the top's misses is in the flow (`flow/lib/eco.tcl`): the ECO's
-last sessions repair slew again on the routed wires and time `capture` as
-well as `func`. Tried on a copy of the candidate's routed top, those two
-sessions brought setup to +6.4 ps in `func` and `capture` at SS, hold to
-+5.3 ps, and every slice input under its limit; sign-off's `slack` and
-`electrical` then passed, and so did flat timing in every mode at SS and FF
-(`runs/release_1_1.rst`). The release needs a clean run of the flow with
-them.
-
-Listed misses (`signoff/pending`): the top's setup and input slew above,
-flat timing, and the cell-count estimates (6,083 cells a slice and about
-21,000 at the top against estimates of 24,000 and 16,000, at the largest
-accepted pool depth).
+Listed misses (`signoff/pending`): the top's setup and flat timing of
+commit 37e90a5 above, and the cell-count estimates (6,083 cells a slice and
+about 21,000 at the top against estimates of 24,000 and 16,000, at the
+largest accepted pool depth).
 
 Not run: sign-off's `lock` check is not applicable in a clone outside the
 project's folder; run in the working tree on the same limits it passes.
 `antenna` is not applicable (the kit has no antenna rules), and no GDS was
 read back beyond sign-off's own DRC and LVS. `signoff run --release` was not
-run on the candidate.
+run.
 
 | Target | Slice | Top | Check |
 |---|---|---|---|
-| Setup at SS, 909 ps | +63.8 ps | **misses**: -0.05 ps func, -13.1 ps capture; shift +170.3 ps | sign-off `slack` |
-| Hold at FF | +10.0 ps | +9.5 ps; every mode passes at SS and FF | sign-off `slack` |
+| Setup at SS, 909 ps | +63.8 ps | **misses**: -5.9 ps func and capture; shift +169.4 ps; +5.0 ps on the copy with the third setup session | sign-off `slack` |
+| Hold at FF | +10.0 ps | +9.6 ps; every mode passes at SS and FF (+5.1 ps at worst) | sign-off `slack` |
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
 | Clock-pin slew at TT, 60 ps | 16.7 ps | 52.2 ps | sign-off `clocks` |
-| Port-register skew, 45.5 ps | 7.3 ps | 38.2 ps | sign-off `clocks` |
-| Skew across the hierarchy, 100 ps | 25.3 ps SS, 17.2 ps FF | 83.8 ps SS, 49.2 ps FF, every mode | `scripts/clock_skew` |
-| Flat timing | passes | **misses**: setup -13.1 ps capture SS, -0.1 ps func SS; hold passes, +3.2 ps at FF and +5.5 ps at SS with sign-off's port reference | `scripts/flat_timing` |
-| Static drop at peak, 0.5% slice, 1.9% top | 0.47% func, 0.21% shift | 1.51% VDD, 1.44% VSS in func; 1.50% VDD, 1.42% VSS in shift | sign-off `ir`, power runs |
-| Slice input edges, 60 ps at SS | | **8 pins over**, up to 121 ps | sign-off `electrical` |
+| Port-register skew, 45.5 ps | 7.3 ps | 37.8 ps | sign-off `clocks` |
+| Skew across the hierarchy, 100 ps | 25.3 ps SS, 17.2 ps FF | 83.4 ps SS, 49.1 ps FF, every mode | `scripts/clock_skew` |
+| Flat timing | passes | **misses**: setup -5.9 ps func and capture SS; hold passes, +3.4 ps at FF | `scripts/flat_timing` |
+| Static drop at peak, 0.5% slice, 1.9% top | 0.47% func, 0.21% shift | 1.51% func, 1.50% shift | sign-off `ir`, power runs |
+| Slice input edges, 60 ps at SS | | passes | sign-off `electrical` |
 | Hold buffers under 8% of cell area | 2.18% | 1.61% | `scripts/cell_mix.tcl` |
-| SLVT at most 25% of cells | 0.09% | 1.35% | `scripts/cell_mix.tcl` |
+| SLVT at most 25% of cells | 0.09% | 1.33% | `scripts/cell_mix.tcl` |
 | Slice utilization 53% | 52.8% at the floorplan | | `scripts/check_floorplan.tcl` |
 | 4:1 strip, channels at most 12 um | | 4.02:1 (453.2 x 112.9 um), 11.66 um channels, 11.8 um spine | `scripts/check_floorplan.tcl` |
 | At most 24 chains, within 10% | 3 of 308 to 309 | 11 of 322 to 323; 23 in all | `scripts/check_floorplan.tcl` |
@@ -106,12 +95,12 @@ run on the candidate.
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
-Every figure in the table comes from the candidate run of commit df787b0:
-the sign-off checks and power runs of both levels, `scripts/own_checks` on
-its build, and the bench inside sign-off. Outlines: the slice is 101.52 x
-68.58 um and the top 453.168 x 112.86 um. Timing and power that rest on the
-SRAMs' typical-only views are estimates. The top's drop counts each slice at
-its own run's 29.3 mW.
+Every figure in the table comes from the clean run of commit 37e90a5: the
+sign-off checks and power runs of both levels, `scripts/own_checks` on its
+build, and the bench inside sign-off, except the one marked as the copy's.
+Outlines: the slice is 101.52 x 68.58 um and the top 453.168 x 112.86 um.
+Timing and power that rest on the SRAMs' typical-only views are estimates.
+The top's drop counts each slice at its own run's 29.3 mW.
 
 The banks' LEF is a run-time copy of the kit's (`flow/views/bank_lef.tcl`):
 turned east-west, the kit's view gives the banks' pins no access point, so the

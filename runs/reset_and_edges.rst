@@ -101,6 +101,22 @@ the slice's own tree, about 190 ps later at SS, and every scan port's budget
 moved with it. With the resolved SDCs the scan ports differ by less than
 10 ps.
 
-Not checked here: the views-against-flat comparison was not run on a build
-with the flow's fix for the routed slews, so the ``cfg_*`` gap after that fix
-is not known.
+With the flow's routed slew pass and its last setup session, on a copy of
+the top of the clean run of commit 37e90a5 taken through the new session
+(:doc:`release_1_1`), the ``cfg_*`` inputs are under their limit and the
+largest gap at SS falls to 9.8 ps for setup and 18.2 ps for hold, the hold
+figure at a quasi-static ``cfg_*`` input whose flat hold slack is 267.6 ps::
+
+    mode     corner check   pins  worst views-flat at                                    views     flat   least flat slack at                   views     flat
+    capture  FF     setup    496               3.4 u_slice3/scan_out[1]                  181.8    178.4   u_slice3/scan_out[1]                  181.8    178.4
+    capture  FF     hold     496               9.2 u_slice2/cfg_ecn_threshold[1]         151.2    142.0   u_slice0/ret_value[3]                   9.6      3.4
+    capture  SS     setup    496               9.8 u_slice0/bist_start                   169.4    159.6   u_slice3/scan_out[1]                   73.5     66.2
+    capture  SS     hold     496              18.2 u_slice2/cfg_ecn_threshold[1]         285.8    267.6   u_slice0/ret_value[3]                  30.4     16.7
+    func     FF     setup    496               3.5 u_slice3/scan_out[1]                  182.7    179.2   u_slice3/scan_out[1]                  182.7    179.2
+    func     FF     hold     496               9.2 u_slice2/cfg_ecn_threshold[1]         151.2    142.0   u_slice0/ret_value[3]                   9.6      3.4
+    func     SS     setup    496               9.8 u_slice0/bist_start                   169.4    159.6   u_slice3/scan_out[1]                   74.6     67.3
+    func     SS     hold     496              18.2 u_slice2/cfg_ecn_threshold[1]         285.8    267.6   u_slice0/ret_value[3]                  30.4     16.7
+    shift    FF     setup    508               3.5 u_slice3/scan_out[1]                 2113.2   2109.7   u_slice3/bist_busy                    521.8    519.8
+    shift    FF     hold     508               9.4 u_slice0/scan_in[0]                    32.9     23.5   u_slice3/scan_in[0]                    21.2     16.8
+    shift    SS     setup    508               9.8 u_slice0/bist_start                   169.4    159.6   u_slice0/bist_start                   169.4    159.6
+    shift    SS     hold     508              18.2 u_slice2/cfg_ecn_threshold[1]        2103.8   2085.6   u_slice3/scan_in[0]                    23.0     15.0

@@ -11,16 +11,13 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-The figures below come from the run of release 1.1's candidate, ``make -j2
-signoff`` from a clean checkout of commit df787b0, and its sign-off runs; a
-``build/`` path in a ``figure-source`` comment is a file of that run's
-checkout. The candidate is not released: the top misses setup by 13.1 ps in
-``capture`` and by 0.05 ps in ``func`` at SS, and eight slice inputs miss
-their edge limit (README, Status). Release 1.0's figures are in its run
-record. The tables
-marked as generated are rewritten by ``scripts/integration_tables`` from the
-hand-off LEFs and the sign-off reports, and every other figure carries a
-``figure-source`` comment that names where it was taken from.
+The figures below come from release 1.1, ``make -j2 signoff`` from a
+clean checkout of commit fca8d32, and its sign-off runs; a ``build/`` path
+in a ``figure-source`` comment is a file of that run's checkout. Release
+1.0's figures are in its run record. The tables marked as generated are
+rewritten by ``scripts/integration_tables`` from the hand-off LEFs and the
+sign-off reports, and every other figure carries a ``figure-source`` comment
+that names where it was taken from.
 
 Hand-off views
 --------------
@@ -738,7 +735,7 @@ through a test clock mux, and ``reg_clk`` is unused.
 Resets
 ------
 
-.. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the candidate run (8,213)
+.. figure-source: doc/interface.rst, Reset and fill; bench_fill_cycles of the release run (8,213)
 
 Both resets are active low and asynchronous at the pins. Each is asserted at
 once and released through a synchronizer of its own clock: two stages for
@@ -1017,55 +1014,55 @@ estimate.
    * - ``evm_top``
      - func
      - SS
-     - -0.1
-     - +6.2
+     - +5.0
+     - +6.5
      - estimate
    * - ``evm_top``
      - func
      - TT
-     - +127.1
+     - +127.9
      - +15.4
      - estimate
    * - ``evm_top``
      - func
      - FF
-     - +173.5
-     - +9.5
+     - +174.5
+     - +9.6
      - estimate
    * - ``evm_top``
      - capture
      - SS
-     - -13.1
-     - +5.5
+     - +5.0
+     - +5.1
      - estimate
    * - ``evm_top``
      - capture
      - TT
-     - +127.1
-     - +14.8
+     - +127.9
+     - +15.1
      - estimate
    * - ``evm_top``
      - capture
      - FF
-     - +173.5
-     - +9.5
+     - +174.5
+     - +9.6
      - estimate
    * - ``evm_top``
      - shift
      - SS
-     - +170.3
-     - +10.3
+     - +169.4
+     - +10.7
      - estimate
    * - ``evm_top``
      - shift
      - TT
-     - +399.2
-     - +12.2
+     - +399.5
+     - +12.3
      - estimate
    * - ``evm_top``
      - shift
      - FF
-     - +523.1
+     - +521.8
      - +9.7
      - estimate
    * - ``evm_slice``
@@ -1125,19 +1122,18 @@ estimate.
 
 .. table timing end
 
-As sign-off times them, the slice meets setup and hold in every mode at
-every corner, and the top meets all but setup at SS in ``capture`` (-13.1
-ps, from ``rst_n`` through the test-mode reset bypass and the core reset
-tree) and in ``func`` (-0.05 ps, the retire counter). Timed flat, the top
-with the netlists and parasitics of its four slices (``scripts/flat_timing``
-in the candidate run) misses on the same two paths. Its hold passes when
-the ports are timed from sign-off's reference register, as the hand-off's
-resolved SDCs give it (+5.5 ps at SS, and +3.2 ps at FF with the
-mode's own SDC). The reset into the slices, which release 1.0 missed flat by 9.9
-ps, now starts at a register beside each slice's pin and passes. Every
-other flat figure passes. The slices' views carry a 60 ps input slew limit,
-which the chip-level flow must keep at every slice input as the top's own
-flow does.
+As sign-off times them, both levels meet setup and hold in every mode at
+every corner. Timed flat, the top with the netlists and parasitics of its
+four slices (``scripts/flat_timing`` in the release run, with the ports
+timed from sign-off's reference registers as the hand-off's resolved SDCs
+give them) passes too: setup +5.0 ps at SS and hold +3.4 ps at FF at
+worst. The reset into the slices, which release 1.0 missed flat by 9.9 ps,
+now starts at a register beside each slice's pin and passes. Flat hold at
+FF is 6 ps below what the slices' views give (+3.4 against +9.6 ps, at the
+top's register behind ``ret_value``), so a chip-level flow that times the
+slices by their views should keep that margin. The slices' views carry a
+60 ps input slew limit, which the chip-level flow must keep at every slice
+input as the top's own flow does.
 
 Note that the kit's ICG view passes no rising clock edge in OpenSTA when
 case analysis holds its enable at 1. In ``func`` and ``capture`` every group

@@ -229,6 +229,24 @@ Runs
      - 0
      - not run
      - 51,145 (453.2 x 112.9)
+   * - release 1.1: clean checkout of commit fca8d32, ``make -j2 signoff`` (:doc:`release_1_1`)
+     - ``evm_slice``
+     - routed, whole sign-off (SIGNOFF PASS, 28 passed), shift power run, own checks pass
+     - +63.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.1: clean checkout of commit fca8d32, ``make -j2 signoff`` (:doc:`release_1_1`)
+     - ``evm_top``
+     - routed, whole sign-off (SIGNOFF PASS, 29 passed), shift power run, own checks pass, flat timing included
+     - +5.0
+     - 0
+     - +5.1 (capture, SS), +9.6 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -6,7 +6,9 @@ setup at the top and the slices' new input slew limit. The flow's fix for
 both, a slew pass on the routed wires and a capture setup session at the end
 of the ECO, was then run clean at commit 37e90a5, below. That run closed the
 slew limit and the capture path, and missed setup by 5.9 ps on the retire
-counter. A third setup session followed at commit fca8d32.
+counter. A third setup session followed, and the clean run of commit
+fca8d32 with it is release 1.1: SIGNOFF PASS at both levels, both shift
+power runs and every own check, flat timing included.
 
 Clean run of commit 37e90a5
 ---------------------------
@@ -86,7 +88,7 @@ the capture session, extracted again), then ``flow/lib/final.tcl`` and
 
 The session counted +4.7 ps and the routed top gave +5.0 ps. Since the flow
 repeats exactly, a clean run of the commit with this session reaches the
-same database, which the release run below is to show.
+same database, as the release run below shows.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +107,80 @@ same database, which the release run below is to show.
      - 0
 
 Not run on the copy: the rest of sign-off, the own checks and the hand-off.
+
+Release run, commit fca8d32
+---------------------------
+
+``make -j2 signoff`` in a fresh clone of commit fca8d32, with ``build``
+linked to an empty folder, on the 15-core build machine, from 06:20 to 09:38
+(9,780 s of stage time, of which the top's ECO sessions took most). The
+top's final netlist and parasitics equal the copy's above byte for byte, so
+the stage logs, the trial's figures and the views-against-flat table of
+:doc:`reset_and_edges` hold for the release database.
+
+::
+
+    SIGNOFF PASS evm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS evm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both shift power runs passed ``power`` and ``ir``, and ``record`` passed at
+both levels against ``runs/signoff.csv`` as committed. From
+``build/checks/summary.txt``::
+
+    PASS scan_shift_sim evm_slice: 3 of 3 chains flushed with 0011, 308 to 309 flops a chain, 0 scan flops on no chain
+    PASS four_state_sim evm_slice: 5 of 5 control outputs known in every one of 300 cycles after reset
+    PASS flat_timing evm_slice: worst setup slack (ps) func SS 63.8, ... shift FF 2081.9; worst hold slack (ps) ... FF 10.0
+    PASS clock_skew evm_slice: skew (ps, limit 100) func SS 25.3, ... func FF 17.2, ...
+    PASS cell_mix evm_slice: hold buffers 2.18% of cell area (under 8%), SLVT 0.09% of cells (at most 25%)
+    PASS check_floorplan evm_slice: 0 misses, 3 chains traced, 308 to 309 flops
+    PASS scan_shift_sim evm_top: 23 of 23 chains flushed with 0011, 308 to 323 flops a chain, 0 scan flops on no chain
+    PASS four_state_sim evm_top: 4 of 4 control outputs known in every one of 300 cycles after reset
+    PASS flat_timing evm_top: worst setup slack (ps) func SS 5.0, capture SS 5.0, shift SS 159.6, func FF 174.5,
+         capture FF 174.5, shift FF 519.8; worst hold slack (ps) func SS 6.5, capture SS 5.1, shift SS 10.7,
+         func FF 3.4, capture FF 3.4, shift FF 9.7; 0 drivers without parasitics
+    PASS clock_skew evm_top: skew (ps, limit 100) func SS 83.4, capture SS 83.4, shift SS 83.4, func FF 49.1, ...
+    PASS cell_mix evm_top: hold buffers 1.61% of cell area (under 8%), SLVT 1.41% of cells (at most 25%)
+    PASS check_floorplan evm_top: 0 misses, 11 chains traced, 322 to 323 flops
+
+The flat margins are +5.0 ps setup at SS (the retire counter, as in
+sign-off) and +3.4 ps hold at FF (``u_generator.notice_value``), against
++5.0 and +9.6 ps in sign-off with the slices' views; the flat hold figure at
+FF is 6 ps below sign-off's, which the slices' views do not show.
+``scripts/handoff_readback`` passed: every view of both levels was found,
+and the slack of each mode at SS and FF from the hand-off netlist, SPEF and
+resolved SDC equals sign-off's (12 of 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``evm_slice``
+     - ``evm_top``
+   * - Setup at SS, func / capture / shift (ps)
+     - +63.8 / +63.8 / +1,909.9
+     - +5.0 / +5.0 / +169.4
+   * - Hold, worst over modes and corners (ps)
+     - +10.0 (FF)
+     - +5.1 (capture, SS); +9.6 at FF
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 16.7
+     - 52.2
+   * - Port-register skew, core clock (ps, limit 45.5)
+     - 7.3
+     - 37.8
+   * - Static drop, func / shift (limit 0.5% slice, 1.9% top)
+     - 0.47% / 0.21%
+     - 1.51% / 1.50%
+   * - Power at TT, func / shift (mW)
+     - 29.3 / 16.3
+     - 147.2 / 134.9
+   * - Mutants caught, control
+     - 90%, 85%
+     - 86.7%, 85%
+   * - DRC, LVS
+     - clean
+     - clean
+
+Timing and drop rest on the SRAMs' typical-only views and are estimates.
+
+Not run: ``signoff run --release``.

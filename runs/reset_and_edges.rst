@@ -103,7 +103,8 @@ moved with it. With the resolved SDCs the scan ports differ by less than
 
 With the flow's routed slew pass and its last setup session, on a copy of
 the top of the clean run of commit 37e90a5 taken through the new session
-(:doc:`release_1_1`), the ``cfg_*`` inputs are under their limit and the
+(:doc:`release_1_1`), whose netlist and parasitics equal release 1.1's byte
+for byte, the ``cfg_*`` inputs are under their limit and the
 largest gap at SS falls to 9.8 ps for setup and 18.2 ps for hold, the hold
 figure at a quasi-static ``cfg_*`` input whose flat hold slack is 267.6 ps::
 

@@ -22,17 +22,14 @@ PASS at both levels in every mode, but the design was not signed off: flat
 timing at the top missed by 9.9 ps on the core reset into slice 0, which the
 slices' timing views read 58 ps early behind a 194 ps edge at their pins.
 
-**Release 1.1 is not made yet.** Its second candidate, commit 37e90a5,
-built from a clean checkout by `make -j2 signoff` (`runs/release_1_1.rst`),
-gave SIGNOFF PASS at `evm_slice` in every mode with its shift power run,
-and at `evm_top` missed setup by 5.9 ps at SS in `func` and `capture` on
-the retire counter; flat timing misses on the same two endpoints and on
-nothing else, and every other own check passes. The cause was the ECO's
-last session, whose pin swaps were judged on the nets' old wires; the
-router took back 21 ps. A third setup session that swaps no pins and keeps
-the wires of threshold swaps brought a copy of that routed top to +5.0 ps
-(sign-off `slack`, `electrical` and `clocks` pass). The clean run of commit
-fca8d32, which has that session, is the release run.
+**Release 1.1 is commit fca8d32** (`runs/release_1_1.rst`). Built from a
+clean checkout by `make -j2 signoff`, it gives SIGNOFF PASS at `evm_slice`
+(28 checks) and `evm_top` (29 checks) in `func`, `capture` and `shift`,
+both shift power runs pass, and every own script passes, flat timing
+included: setup +5.0 ps at SS and hold +3.4 ps at FF at worst, timed
+flat with the four slices' netlists and parasitics. The hand-off views were
+written and read back from that run. Only the cell-count estimates stay
+listed (below).
 
 Changes since release 1.0, and why:
 
@@ -50,21 +47,26 @@ Changes since release 1.0, and why:
   closed for it, its views carry it as `max_transition` on every data input,
   and the top's repairs meet it from placement on and again on the routed
   wires. The top's own views carry a 20 ps limit (`doc/integration.rst`).
-  The views now read no slice pin more than 24.3 ps better than flat timing,
-  against 219.0 ps at release 1.0 (`runs/reset_and_edges.rst`).
+  On the release database the views read no slice pin more than 9.8 ps
+  (setup) or 18.2 ps (hold) better than flat timing at SS, against 219.0 ps
+  at release 1.0 (`runs/reset_and_edges.rst`).
 - The slice's placement density follows from its floorplan instead of a
   fixed 0.62, which had packed its logic into the south-west. Its drop went
   from 0.48% to 0.47% (VDD) and from 0.43% to 0.39% (VSS).
 - The top's ECO ends with three setup sessions on the routed wires, `func`,
-  `capture` and `func` again, the last without pin swaps.
+  `capture` and `func` again. The first candidate (df787b0) missed setup
+  by 13.1 ps on the reset bypass in `capture` and eight slice input edges,
+  both judged on estimated wires; the second (37e90a5) missed by 5.9 ps on
+  the retire counter, where pin swaps were judged on old wires. The last
+  session therefore swaps no pins, and cells that only change threshold
+  keep their wires, so that it sees the routed slack.
 - Flat timing reads the hand-off's resolved SDCs, so that a port's budget
   counts from the register that sign-off chose, not from one inside a slice.
 - `make test` runs its parts side by side (`make -j4 test`).
 
-Listed misses (`signoff/pending`): the top's setup and flat timing of
-commit 37e90a5 above, and the cell-count estimates (6,083 cells a slice and
-about 21,000 at the top against estimates of 24,000 and 16,000, at the
-largest accepted pool depth).
+Listed misses (`signoff/pending`): only the cell-count estimates (6,083
+cells a slice and about 21,000 at the top against estimates of 24,000 and
+16,000, at the largest accepted pool depth), which is not a sign-off target.
 
 Not run: sign-off's `lock` check is not applicable in a clone outside the
 project's folder; run in the working tree on the same limits it passes.
@@ -74,14 +76,14 @@ run.
 
 | Target | Slice | Top | Check |
 |---|---|---|---|
-| Setup at SS, 909 ps | +63.8 ps | **misses**: -5.9 ps func and capture; shift +169.4 ps; +5.0 ps on the copy with the third setup session | sign-off `slack` |
+| Setup at SS, 909 ps | +63.8 ps | +5.0 ps func and capture, +169.4 ps shift | sign-off `slack` |
 | Hold at FF | +10.0 ps | +9.6 ps; every mode passes at SS and FF (+5.1 ps at worst) | sign-off `slack` |
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
 | Clock-pin slew at TT, 60 ps | 16.7 ps | 52.2 ps | sign-off `clocks` |
 | Port-register skew, 45.5 ps | 7.3 ps | 37.8 ps | sign-off `clocks` |
 | Skew across the hierarchy, 100 ps | 25.3 ps SS, 17.2 ps FF | 83.4 ps SS, 49.1 ps FF, every mode | `scripts/clock_skew` |
-| Flat timing | passes | **misses**: setup -5.9 ps func and capture SS; hold passes, +3.4 ps at FF | `scripts/flat_timing` |
+| Flat timing | passes | passes: setup +5.0 ps at SS, hold +3.4 ps at FF at worst | `scripts/flat_timing` |
 | Static drop at peak, 0.5% slice, 1.9% top | 0.47% func, 0.21% shift | 1.51% func, 1.50% shift | sign-off `ir`, power runs |
 | Slice input edges, 60 ps at SS | | passes | sign-off `electrical` |
 | Hold buffers under 8% of cell area | 2.18% | 1.61% | `scripts/cell_mix.tcl` |
@@ -95,9 +97,9 @@ run.
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
-Every figure in the table comes from the clean run of commit 37e90a5: the
-sign-off checks and power runs of both levels, `scripts/own_checks` on its
-build, and the bench inside sign-off, except the one marked as the copy's.
+Every figure in the table comes from the release run of commit fca8d32:
+the sign-off checks and power runs of both levels, `scripts/own_checks` on
+its build, and the bench inside sign-off.
 Outlines: the slice is 101.52 x 68.58 um and the top 453.168 x 112.86 um.
 Timing and power that rest on the SRAMs' typical-only views are estimates.
 The top's drop counts each slice at its own run's 29.3 mW.

@@ -183,4 +183,8 @@ resolved SDC equals sign-off's (12 of 12).
 
 Timing and drop rest on the SRAMs' typical-only views and are estimates.
 
-Not run: ``signoff run --release``.
+After the run, ``signoff run signoff/LEVEL.toml --release`` on the same
+checkout and build (each with its own ``--out``) passed at both levels::
+
+    SIGNOFF PASS evm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS evm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

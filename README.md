@@ -71,8 +71,8 @@ cells a slice and about 21,000 at the top against estimates of 24,000 and
 Not run: sign-off's `lock` check is not applicable in a clone outside the
 project's folder; run in the working tree on the same limits it passes.
 `antenna` is not applicable (the kit has no antenna rules), and no GDS was
-read back beyond sign-off's own DRC and LVS. `signoff run --release` was not
-run.
+read back beyond sign-off's own DRC and LVS. `signoff run --release` on the
+release build passes at both levels.
 
 | Target | Slice | Top | Check |
 |---|---|---|---|

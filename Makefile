@@ -205,7 +205,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(GDS_STREAM_$$*) $$(GDS_MERGE_$
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
 	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS_$*)
-	$(call run,$*,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* \
+	$(call run,$*,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(or $(GDS_NAME_$*),$*) \
 	  -rd in_def=$(GDS_DEF_$*) -rd in_files='$(CELL_GDS) $(GDS_MERGE_$*)' \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
@@ -231,30 +231,96 @@ $(TOP)/evm_top.lef: $(TOP)/stamps/abstract
 $(TOP)/evm_top_%.lib: $(TOP)/stamps/abstract
 	$(call run,evm_top,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
 
-# hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode
-HANDOFF := $(BUILD)/handoff
+# ECO 1 on release 1.1's routed top
+# The patch changes RTL and bench in a copy under build/eco1, and the locked synthesis
+# script maps the patched RTL there. The ECO stage copies the changed cones from that
+# netlist into the released top's routed database, which stays as make builds it.
+ECO1 := $(BUILD)/eco1
+ECO1_TOP := $(BUILD)/evm_top_eco1
+ECO1_PATCH := eco/eco1_runt_reset.patch
+ECO1_NETLIST := $(ECO1)/build/evm_top/1_synth.v
 
-handoff: $(SLICE)/6_final.gds $(TOP)/6_final.gds $(SLICE_VIEWS) $(TOP_VIEWS)
-	@for level in evm_slice evm_top; do \
+.PHONY: eco1_copy eco1 eco1_runt signoff_release_top
+
+eco1_copy: $(ECO1)/copied
+eco1: $(ECO1_TOP)/6_final.gds
+
+$(ECO1)/stamps/copy: $(ECO1_PATCH) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard flow/*/*.tcl) \
+    $(wildcard flow/*/*.f) FORCE
+	$(stamp)
+
+$(ECO1)/copied: $(ECO1)/stamps/copy
+	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/flow
+	cp -r rtl tb flow $(ECO1)/
+	patch -s -d $(ECO1) -p1 < $(ECO1_PATCH)
+	touch $@
+
+$(ECO1_NETLIST): $(ECO1)/copied
+	@mkdir -p $(ECO1)/logs
+	@echo "[eco1] 1_synth"
+	cd $(ECO1) && BLOCK=evm_top $(YOSYS) -c flow/lib/synth.tcl > logs/1_synth.log 2>&1 \
+	  || { tail -20 logs/1_synth.log; exit 1; }
+
+$(ECO1_TOP)/stamps/6_final: flow/evm_top_eco1/eco1.tcl flow/evm_top_eco1/setup.tcl flow/evm_top/setup.tcl \
+    flow/lib/extract.tcl $(LIB_TCL) constraints/evm_top.func.sdc $(ECO1_NETLIST) $(TOP)/6_final.odb \
+    $(SLICE_VIEWS) FORCE
+	$(stamp)
+
+$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/stamps/6_final
+	$(call run,evm_top_eco1,eco1,$(OPENROAD) flow/evm_top_eco1/eco1.tcl)
+	$(call run,evm_top_eco1,6_extract,STAGE=6_final $(OPENROAD) flow/lib/extract.tcl)
+
+$(ECO1_TOP)/6_final_stream.def: $(ECO1_TOP)/6_final.odb flow/views/def_vias.tcl
+	tclsh flow/views/def_vias.tcl $(ECO1_TOP)/6_final.def $@ evm_top_
+
+GDS_LEFS_evm_top_eco1 := $(GDS_LEFS_evm_top)
+GDS_MERGE_evm_top_eco1 := $(GDS_MERGE_evm_top)
+GDS_DEF_evm_top_eco1 := $(ECO1_TOP)/6_final_stream.def
+GDS_STREAM_evm_top_eco1 := $(GDS_DEF_evm_top_eco1)
+GDS_NAME_evm_top_eco1 := evm_top
+
+# views of the top after ECO 1, written from its own database and parasitics
+ECO1_VIEWS := $(ECO1_TOP)/evm_top.lef $(foreach corner,ss ff tt,$(ECO1_TOP)/evm_top_$(corner).lib)
+
+$(ECO1_TOP)/stamps/abstract: flow/lib/abstract.tcl flow/evm_top_eco1/setup.tcl flow/evm_top/setup.tcl \
+    $(LIB_TCL) constraints/evm_top.model.sdc $(ECO1_TOP)/6_final.odb FORCE
+	$(stamp)
+
+$(ECO1_TOP)/evm_top.lef: $(ECO1_TOP)/stamps/abstract
+	$(call run,evm_top_eco1,abstract_lef,VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
+
+$(ECO1_TOP)/evm_top_%.lib: $(ECO1_TOP)/stamps/abstract
+	$(call run,evm_top_eco1,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode
+# Since release 1.2 the top in the hand-off is the one after ECO 1, under the name evm_top.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP := $(ECO1_TOP)
+
+handoff: $(SLICE)/6_final.gds $(HANDOFF_TOP)/6_final.gds $(SLICE_VIEWS) $(ECO1_VIEWS)
+	@for pair in evm_slice:$(SLICE) evm_top:$(HANDOFF_TOP); do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp $$folder/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$folder/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$folder/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$folder/$$level.lef $$folder/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
 	rm -f $(HANDOFF)/*/*.func.sdc $(HANDOFF)/*/*.capture.sdc $(HANDOFF)/*/*.shift.sdc
-	scripts/resolve_sdc --build $(BUILD) --out $(HANDOFF)
+	scripts/resolve_sdc --build $(BUILD) --top $(HANDOFF_TOP) --out $(HANDOFF)
 	scripts/chain_table $(HANDOFF)/evm_top/evm_top.v $(HANDOFF)/evm_slice/evm_slice.v --csv $(HANDOFF)
 	@ls -l $(HANDOFF)/*
 
-# whole sign-off of both levels from a clean checkout, both power runs, and the own checks
+# whole sign-off of the slice and of the top after ECO 1 from a clean checkout, both
+# power runs, and the own checks
 # The slice sees its group's clock, one clk pulse in five, while the bench's clk runs at
 # 909 ps, so its shift workload is judged in its func configuration, whose clock that is.
 SHIFT_POWER := -D power_test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 
 # Each level's runs leave their status in build/signoff/status, and the own checks and
 # the read-back follow once both are done. With make -j2 the slice is signed off while
-# the top is built.
+# the top is built. Release 1.1's top is built as the ECO's start and not signed off
+# again here (make signoff_release_top does that).
 STATUS := $(BUILD)/signoff/status
 
 signoff_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
@@ -267,20 +333,35 @@ signoff_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
 # The top's check of its levels reads the slice's run, so the slice goes first.
 signoff_top: handoff signoff_slice
 	@mkdir -p $(STATUS); status=0; \
-	$(SIGNOFF) signoff/evm_top.toml || status=1; \
-	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
-	  --out $(BUILD)/signoff/evm_top_shift_power || status=1; \
+	$(SIGNOFF) signoff/evm_top_eco1.toml || status=1; \
+	$(SIGNOFF) signoff/evm_top_eco1.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
+	  --out $(BUILD)/signoff/evm_top-eco1_shift_power || status=1; \
 	echo $$status > $(STATUS)/evm_top
+
+signoff_release_top: $(TOP)/6_final.gds signoff_slice
+	$(SIGNOFF) signoff/evm_top.toml
+	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
+	  --out $(BUILD)/signoff/evm_top_shift_power
+
+# ECO 1's runt round, seen to fail on release 1.1's RTL and to pass on the patched copy
+eco1_runt: $(ECO1)/copied
+	@mkdir -p $(BUILD)/checks
+	tests/cases/runt_round > $(BUILD)/checks/runt_round_patched.txt 2>&1 || { cat $(BUILD)/checks/runt_round_patched.txt; exit 1; }
+	tests/cases/runt_round rtl > $(BUILD)/checks/runt_round_release.txt 2>&1 || true
+	@cat $(BUILD)/checks/runt_round_patched.txt $(BUILD)/checks/runt_round_release.txt
+	@grep -q '^test=runt_reset: FAIL' $(BUILD)/checks/runt_round_release.txt
 
 signoff: signoff_top
 	@status=$$(cat $(STATUS)/evm_slice $(STATUS)/evm_top | sort -n | tail -1); \
-	scripts/own_checks || status=1; \
-	scripts/handoff_readback --handoff $(HANDOFF) --signoff $(BUILD)/signoff || status=1; \
+	$(MAKE) eco1_runt || status=1; \
+	HANDOFF=$(HANDOFF) scripts/own_checks evm_slice evm_top_eco1 || status=1; \
+	scripts/handoff_readback --handoff $(HANDOFF) --signoff $(BUILD)/signoff --top $(HANDOFF_TOP) \
+	  --top-signoff $(BUILD)/signoff/evm_top-eco1 || status=1; \
 	exit $$status
 
 # floorplan pictures of both final databases
-pictures: $(SLICE)/6_final.odb $(TOP)/6_final.odb
-	$(PYTHON_EXE) scripts/layout_png.py $(TOP)/6_final.def runs/pictures/evm_top.png
+pictures: $(SLICE)/6_final.odb $(ECO1_TOP)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO1_TOP)/6_final.def runs/pictures/evm_top.png
 	$(PYTHON_EXE) scripts/layout_png.py --width 600 $(SLICE)/6_final.def runs/pictures/evm_slice.png
 
 # CI: the slice through global placement, then its gate
@@ -312,19 +393,24 @@ FORCE:
 
 # the README's test command: bench with mutants and coverage, the slice through global placement,
 # the early sign-off of both levels, and the floorplan and scan targets
-# The bench checks of both levels, the bound check and the flow share nothing, so with
-# make -j4 test they run side by side, and the flow, the longest, sets the time.
+# The bench checks of both levels and of ECO 1, the bound check and the flow share
+# nothing, so with make -j5 test they run side by side, and the flow, the longest, sets
+# the time.
 SIGNOFF := signoff run
 
-.PHONY: test test_bench_top test_bench_slice test_bounds test_flow
+.PHONY: test test_bench_top test_bench_slice test_bench_eco1 test_bounds test_flow
 
-test: test_bench_top test_bench_slice test_bounds test_flow
+test: test_bench_top test_bench_slice test_bench_eco1 test_bounds test_flow
 
 test_bench_top:
 	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
 
 test_bench_slice:
 	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
+
+# ECO 1's bench, mutants included, on the patched copy of the RTL and bench
+test_bench_eco1: $(ECO1)/copied
+	$(SIGNOFF) signoff/evm_top_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco1
 
 test_bounds:
 	tests/cases/bound_check evm_top

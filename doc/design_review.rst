@@ -279,12 +279,12 @@ mid-traffic and in both test modes, cycle by cycle.
        ``sel_resp_valid`` high again as ``rst_n`` rose, since no edge had
        reset the registers behind their gates, so a select, a feedback and
        a stale response transferred at the next edge.
-     - minor
-     - The specification requires ``rst_n`` low for at least one ``clk``
-       cycle, which always holds an edge. The design is not changed for
-       shorter pulses, and the bench round was taken out because its
-       stimulus is outside the specification.
-     - not covered: no run applies a pulse under one cycle
+     - serious
+     - Release 1.1 required ``rst_n`` low for at least one ``clk`` cycle
+       and left the design as it was. ECO 1 (release 1.2) gates the three
+       outputs by the core reset instead of the pin (E1 below), and the only
+       width rule left is the clear pin's minimum pulse width.
+     - ``runt_reset`` (ECO 1's bench)
    * - C5
      - "``core_rst_n`` reaches every register" also named the slice reset
        registers, which would put the slices a cycle later and invert the
@@ -292,3 +292,99 @@ mid-traffic and in both test modes, cycle by cycle.
      - minor
      - The plan lists the registers that do not take ``core_rst_n``.
      - ``latency`` (8 cycles for a select in an even cycle)
+
+Reset pulses shorter than a cycle
+---------------------------------
+
+ECO 1 lets a reset pulse of any width that the reset registers can see, in
+place of the one-cycle rule of release 1.1. Before the patch was written, the
+proposed change was given to a reader with no part in it, together with the
+requirements, the plan and the specification. The proposal gated the three
+outputs by both the pin and ``core_rst_n``. The reader worked runt pulses on
+each reset at several phases of ``clk`` and ``reg_clk``, idle, in
+mid-traffic, during a fill, during each phase of a register access and in
+both test modes. The runs named below are those of ECO 1's bench
+(``signoff/evm_top_eco1.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - With the pin and ``core_rst_n`` both on the gate, a pulse shorter
+       than the lag from the pin to ``core_rst_n`` at the gate leaves the
+       outputs high again between the pin's rise and the arrival of
+       ``core_rst_n``. An edge in that window accepts a select and a
+       feedback that the reset then drops, and presents an owed response.
+       Taken from a leaf of the reset tree, the lag is up to a cycle.
+     - serious
+     - The outputs are gated by the core reset alone, with no pin term,
+       so nothing opens them before the hold stages release. The gate
+       takes it from the last hold stage over a branch of its own, a copy
+       of the stage's bypass gate, since the tree adds about 420 ps at SS.
+     - ``runt_reset`` (pulses of 0.1 to 0.9 cycle at four phases, idle and
+       in traffic, a second pulse during the fill), the netlist's
+       structure (``equiv`` with the patched RTL)
+   * - E2
+     - After a runt core reset the core side of the register port leaves
+       reset within about 4.5 ns, while the ``reg_clk`` side is reset only
+       at its next edge. A core side that saw the old request toggle would
+       perform the last access again, after an odd number of accesses.
+     - serious as read, holds in the design
+     - No change to the design. The core side takes no request until the
+       link flag comes back from the ``reg_clk`` side, which is raised
+       only by that side's own reset, at the edge that also clears its
+       toggles. The plan now describes that link.
+     - ``runt_reset`` (a write in the first ``reg_clk`` cycle after each
+       pulse, one outstanding across a pulse during the fill, and every
+       read-write register read back against the model after each fill)
+   * - E3
+     - The width rule was given at the clear pins, for an edge that
+       nothing states, and named only the core's synchronizer. A pulse that
+       meets it at the port may clear some stages and not others.
+     - minor
+     - The specification gives one figure for each reset port, from the
+       edges that the clear pins see in the layout, and lists every
+       register with an asynchronous clear on each net. All clear pins of
+       one reset hang on one net, within 1 ps of each other.
+     - own timing of the clear nets (``runs/eco1.rst``)
+   * - E4
+     - In ``capture`` and ``shift`` the synchronizers are bypassed, so a
+       runt pulse resets no register or only the ones whose tree delay
+       puts the pulse across their edge.
+     - minor
+     - No change to the design. In ``capture`` both resets are tester
+       inputs that change only in the tester's input window and stay low
+       for whole cycles, and in ``shift`` both stay high. The phase ring
+       has no reset: ``scan_en`` low holds it at the top's phase.
+     - not covered: no run applies a reset pulse in ``capture``. The shift
+       simulation holds both resets high.
+   * - E5
+     - "From the fall of ``rst_n``" needs a window at the edge: the outputs
+       fall some time after the pin, so an edge just after the fall can
+       still take a transfer.
+     - minor
+     - The specification gives the window: the outputs fall within
+       0.53 ns of ``rst_n`` at SS, so a transfer at the first ``clk`` edge
+       after the fall may still complete, and it is dropped with the other
+       events in flight. ``reg_ack`` falls within 0.36 ns of ``reg_rst_n``.
+     - ``runt_reset`` (every edge from the second after the fall), own
+       timing of the paths (``runs/eco1.rst``)
+   * - E6
+     - The plan said that either reset clears both sides of the register
+       port, while the specification kept ``reg_ack`` through a core reset.
+       Neither said what a ``reg_req`` still high across a ``reg_rst_n``
+       pulse does.
+     - minor
+     - The specification and the plan give one rule: a core reset clears
+       the toggles on both sides but keeps ``reg_ack``, and ``reg_rst_n``
+       clears the ``reg_clk`` side and the core side's link. A request
+       still raised when ``reg_rst_n`` ends is taken as a new one.
+     - ``runt_reg_reset`` (pulses of 0.1 to 0.9 ``reg_clk`` cycle at four
+       phases in six stages of an access, with a requester that shares the
+       port's reset). Not covered: a request held across the pulse.

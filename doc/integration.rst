@@ -741,7 +741,12 @@ Both resets are active low and asynchronous at the pins. Each is asserted at
 once and released through a synchronizer of its own clock: two stages for
 ``reg_rst_n``, and for ``rst_n`` two stages and two hold stages, so the core
 stays in reset for at least three cycles and its release takes four rising
-edges of ``clk``. ``rst_n`` must be held low for at least one ``clk`` cycle.
+edges of ``clk``. A pulse of any width is a full reset, from 70 ps on
+``rst_n`` and 80 ps on ``reg_rst_n`` at the pin. That is the kit's minimum
+pulse width on the synchronizers' clear pins at SS, for the edges that those
+pins see in the layout, with room for the input buffers under the 5% derate
+(see "Reset pulses" in the interface). Release 1.1 asked for one ``clk``
+cycle on ``rst_n``, and release 1.2 has no such rule.
 
 .. list-table::
    :header-rows: 1
@@ -752,8 +757,9 @@ edges of ``clk``. ``rst_n`` must be held low for at least one ``clk`` cycle.
    * - ``rst_n``
      - Returns every core register and the register file to its default,
        drops every event in flight and every response owed, and forces
-       ``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` low at once. A
-       register request that is not yet acknowledged is held.
+       ``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` low within
+       0.53 ns at SS, without a ``clk`` edge. A register request that is
+       not yet acknowledged is held.
      - The block clears the blacklist and fills every record, about 8,200
        core cycles, then raises both readies. A held register request is
        then performed once and acknowledged.
@@ -761,10 +767,11 @@ edges of ``clk``. ``rst_n`` must be held low for at least one ``clk`` cycle.
      - Affects only the register port logic on ``reg_clk``. It drops
        ``reg_ack`` and forgets a request in progress, though one that has
        already reached the core is still performed. No request is
-       acknowledged while it is low. Traffic on the select and feedback
-       ports carries on.
+       acknowledged until the port is out of reset. Traffic on the select
+       and feedback ports carries on.
      - A request raised in the first ``reg_clk`` cycle after release is
-       performed normally.
+       performed normally, and a ``reg_req`` still high then is taken as
+       a new request.
 
 In ``capture`` and ``shift`` the synchronizers are bypassed, so the tester
 drives both resets straight to the flops and holds them static around the
@@ -822,7 +829,14 @@ every data input, so the chip must drive each input with an edge of 20 ps or
 less at SS. The clocks' edges are bounded by the clock slew limit instead.
 
 The resets are bounded to one cycle of their own clock (909 ps and 10 ns) and
-have no hold check. ``test_mode`` and ``scan_en`` are static. They change only
+have no hold check. Since release 1.2 the three core outputs fall through the
+clear of the core's last hold stage rather than straight from the pin, and
+sign-off times no arc through a clear pin. The project's own timing with
+clear arcs on gives 0.53 ns from ``rst_n`` to the outputs at SS and 0.30 ns
+at FF, against the 0.51 ns that the 909 ps bound leaves after the 400 ps
+output budget, so the first ``clk`` edge after a fall of ``rst_n`` can still
+see a ready high. A transfer at that edge is dropped with the other events
+in flight, as the interface states. ``test_mode`` and ``scan_en`` are static. They change only
 with the block idle for many cycles and the flow gives them four core cycles.
 
 Test

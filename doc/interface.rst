@@ -35,10 +35,10 @@ both valid and ready are high at the rising edge that ends it.
      - 1
      - async
      - Core reset, active low. Assertion acts at once, release is
-       synchronized inside. ``rst_n`` must stay low for at least one
-       ``clk`` cycle. The core then stays in reset for at least three
-       cycles, and its release takes four rising edges of ``clk`` after
-       ``rst_n`` rises.
+       synchronized inside. A pulse of any width from 70 ps up is a full
+       reset (see `Reset pulses`_). The core then stays in reset for at
+       least three cycles, and its release takes four rising edges of
+       ``clk`` after ``rst_n`` rises.
    * - ``sel_valid``
      - in
      - 1
@@ -106,7 +106,8 @@ both valid and ready are high at the rising edge that ends it.
      - in
      - 1
      - async
-     - Register port reset, active low
+     - Register port reset, active low. A pulse of any width from 80 ps
+       up is a full reset of the port (see `Reset pulses`_).
    * - ``reg_req``
      - in
      - 1
@@ -336,8 +337,9 @@ Reset and fill
 
 A core reset (``rst_n`` low) returns every register to its default, drops
 every event in flight and every response still owed, and forces
-``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` low at once. When
-``rst_n`` rises, the block clears the blacklist and fills every record. The
+``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` low at once, without
+waiting for a ``clk`` edge. When ``rst_n`` rises, the block clears the
+blacklist and fills every record. The
 fill writes slot ``s`` of destination ``d`` with value
 ``evm_hash(d, SEED, 0, 1024 x s + d)``, counts 0, stamp 0 and valid set,
 then sets ``C`` to 0 and raises both readies. The readies stay low for about
@@ -348,10 +350,65 @@ Both first drop the readies and wait until no event, response or notice is
 in flight. Each fill uses the ``SEED`` value of its start and restarts both
 candidate counts.
 
-A register port reset (``reg_rst_n`` low) affects only the register port
-logic on ``reg_clk``. It drops ``reg_ack``, and a request in progress is
-forgotten by the port. If the request had already reached the core it is
-still performed. No request is acknowledged while ``reg_rst_n`` is low.
+A register port reset (``reg_rst_n`` low) affects only the register port.
+It drops ``reg_ack``, and a request in progress is forgotten by the port.
+If the request had already reached the core it is still performed. No
+request is acknowledged while the port is in reset, which lasts until the
+second ``reg_clk`` edge after ``reg_rst_n`` rises. A ``reg_req`` that is
+still high then is taken as a new request, so an access that had reached
+the core before the reset is performed once more.
+
+Reset pulses
+------------
+
+A low pulse on either reset pin is a full reset of its domain, whatever its
+width, from the minimum below up. The pulse needs no ``clk`` or ``reg_clk``
+edge: every register with an asynchronous clear on the pin is cleared by the
+pulse itself and then holds its domain in reset for the edges that the
+synchronous registers need. From the fall of ``rst_n`` no select or feedback
+is accepted and no response is presented until the fill that follows has
+ended, and from the fall of ``reg_rst_n`` no ``reg_ack`` rises until the
+port is out of reset and a request has been raised.
+
+The only width rule is the kit's minimum pulse width on the clear pin of
+those registers (``RESETN`` of ``DFFASRHQNx1``), at SS for the edge that
+the pins see in the layout, with room for the two input buffers between pin
+and clear pins. Their rise and fall delays differ by less than 1 ps, but
+with the 5% derate a pulse can lose up to 10 ps on ``rst_n`` (102 ps of
+buffers) and 6 ps on ``reg_rst_n`` (54 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Registers cleared
+     - Edge at the clear pins (SS)
+     - Minimum pulse width (SS)
+     - Rule
+   * - ``rst_n``
+     - 10: the core's reset synchronizer, the ``reg_clk`` side's
+       synchronizer of ``rst_n``, and the core side's request and link
+       synchronizers
+     - 48 ps
+     - 56 ps
+     - at least 70 ps
+   * - ``reg_rst_n``
+     - 4: the register port's synchronizers on both sides
+     - 68 ps
+     - 72 ps
+     - at least 80 ps
+
+Outputs fall a short time after the pin. ``sel_ready``, ``fb_ready`` and
+``sel_resp_valid`` are low within 0.53 ns of the fall of ``rst_n`` at SS
+(0.30 ns at FF), and ``reg_ack`` within 0.36 ns of the fall of
+``reg_rst_n``. A transfer at the first ``clk`` edge after the fall of
+``rst_n`` may therefore still complete, and it is then dropped with the
+other events in flight. No transfer completes at any later edge.
+
+In ``capture`` and ``shift`` the synchronizers are bypassed and the resets
+act as synchronous inputs. There both pins are the tester's: in ``capture``
+they change only in the tester's input window and stay low for whole
+cycles, and in ``shift`` both stay high. The rule above is for ``func``.
 
 Register port
 -------------

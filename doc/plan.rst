@@ -201,14 +201,38 @@ synchronizer stages, a pulse just before an edge would reset the top's far
 registers at two edges only, and a stale credit or response from a slice
 could arrive in the top's first cycle out of reset.
 
-``rst_n`` must stay low for at least one ``clk`` cycle. A shorter pulse may
-clear some of the four stages and not others.
+A pulse on ``rst_n`` clears all four stages at once, whatever its width,
+as long as it meets the minimum pulse width of their clear pins, and all of
+them hang on one net. The stages then hold the core in reset for at least
+three edges after the pin rises, so even a pulse that falls and rises
+between two edges resets every register of the core, as a long one does.
+The specification gives the width rule at the pins.
 
-``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` are gated by the ``rst_n``
-pin at the port, so they fall at once, ahead of the synchronous reset behind
-them. The register port is cleared on both sides by either reset (see
-"Resets against an access" in the specification), so its toggles never
-disagree after a reset.
+``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` are gated by
+``core_rst_n``, so they fall with the clear of the hold stages, ahead of
+the synchronous reset behind them, and stay low until the stages release.
+The gate takes ``core_rst_n`` from the last hold stage over a branch of its
+own, a copy of the stage's bypass gate, not from a leaf of the tree, whose
+insertion (about 420 ps at SS) would put the outputs past their budget.
+Release 1.0 and 1.1 gated the three outputs by the ``rst_n`` pin instead.
+That closed them a little sooner, but a pulse that ended between two edges
+opened them again before any edge had reset the registers behind them, and
+a select, a feedback and a stale response transferred at the next edge.
+ECO 1 changed the gate. Gating by both the pin and ``core_rst_n`` would not
+serve either, because a pulse shorter than the lag of ``core_rst_n`` behind
+the pin would open the outputs in between.
+
+The register port is cleared on both sides by either reset, and the two
+sides meet again in a link handshake before any request crosses. Either
+reset clears the toggles on its own side and the ``reg_clk`` side raises
+``cleared_q``, which it does only at a ``reg_clk`` edge of its own reset,
+the same edge that clears its request toggle. The core side takes no
+request until ``cleared_q`` has crossed and set ``linked_q``, one cycle
+after the crossing, so a request toggle left over from before the reset is
+never taken. A runt core reset ends on the core side within about five
+``clk`` cycles, long before the ``reg_clk`` side's next edge, and the link
+keeps the core side waiting until then. ``reg_ack`` is kept through a core
+reset, as the specification's "Resets against an access" requires.
 
 In ``capture`` and ``shift`` the synchronizer is bypassed: ``core_rst_n`` and
 the input of the four slice reset registers both follow ``rst_n``, which the
@@ -218,7 +242,10 @@ its slice one cycle later, and in ``shift`` its output follows the chain,
 which the slice's own reset register, itself on a slice chain, ignores while
 ``scan_en`` is high. The four synchronizer stages are not scan flops, since
 they have an asynchronous clear. Leaving test mode resets nothing, so a core
-reset must follow it.
+reset must follow it. In test modes both resets are the tester's: in
+``capture`` they change only in the tester's input window and stay low for
+whole cycles, and in ``shift`` both stay high. The phase ring has no reset,
+since ``scan_en`` low holds it at the top's phase.
 
 Reset, fill and BIST
 ~~~~~~~~~~~~~~~~~~~~

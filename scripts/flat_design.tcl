@@ -3,7 +3,8 @@
 # MODE and CORNER (SS or FF) are set by the caller, BLOCK defaults to evm_top, and SDC_DIR
 # names the constraints (the hand-off's, in scripts/own_checks). TOP_VIEWS and
 # SLICE_VIEWS are folders holding 6_final.v and 6_final.spef of each level, by default the
-# flow's own build/evm_top and build/evm_slice.
+# build folder of the block's settings (build/evm_top, or build/evm_top_eco1 for the top
+# after ECO 1) and build/evm_slice.
 
 proc stop {message} {
   puts "ERROR $message"
@@ -11,16 +12,18 @@ proc stop {message} {
 }
 
 # The flow's settings name the kit's views. They are read first, since they use some of
-# the same variable names (corner).
-set level [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "evm_top"}]
-source [file join flow $level setup.tcl]
+# the same variable names (corner). A block such as evm_top_eco1 is timed as its design.
+set block [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "evm_top"}]
+source [file join flow $block setup.tcl]
+set level $design
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 
 set views [dict create \
   evm_slice [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/evm_slice"}] \
-  evm_top [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/evm_top"}]]
+  evm_top [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) \
+    : ($level eq "evm_top" ? $build_dir : "build/evm_top")}]]
 set levels [expr {$level eq "evm_top" ? {evm_slice evm_top} : {evm_slice}}]
 foreach name $levels {
   foreach file {6_final.v 6_final.spef} {

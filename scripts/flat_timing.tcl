@@ -3,7 +3,7 @@
 
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 source [file join [file dirname [info script]] flat_design.tcl]
-set report_base [file join $check_dir flat_timing $level]
+set report_base [file join $check_dir flat_timing $block]
 file mkdir $report_base
 set misses 0
 

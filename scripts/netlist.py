@@ -13,8 +13,17 @@ SCRIPTS = Path(__file__).resolve().parent
 MACROS = ["fakeram_256x64", "fakeram7_2048x39"]
 
 
+# Levels that keep another level's design name in a build folder of their own
+# (build/LEVEL), such as the top after ECO 1
+DESIGNS = {"evm_top_eco1": "evm_top"}
+
+
 class CheckError(Exception):
     pass
+
+
+def design_of(level):
+    return DESIGNS.get(level, level)
 
 
 def work_dir(check, level):

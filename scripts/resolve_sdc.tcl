@@ -1,7 +1,8 @@
 # Standalone SDC of one level, mode and corner, for the hand-off
 # LEVEL=evm_top MODE=func CORNER=ss OUT=evm_top.func.ss.sdc openroad -exit -no_init scripts/resolve_sdc.tcl
-# BUILD (default build) is the build root, SDC the constraints read, and WORK a folder for
-# the timer's own write-out of them.
+# BUILD (default build) is the build root, LEVEL_DIR the level's own build folder (default
+# BUILD/LEVEL), SDC the constraints read, and WORK a folder for the timer's own write-out
+# of them.
 
 source [file join [file dirname [file normalize [info script]]] handoff_session.tcl]
 
@@ -15,12 +16,13 @@ set mode $::env(MODE)
 set corner [string tolower $::env(CORNER)]
 set out $::env(OUT)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set level_dir [expr {[info exists ::env(LEVEL_DIR)] ? $::env(LEVEL_DIR) : [file join $build $level]}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
 set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : [file dirname $out]}]
 
 # design at the corner
-set database [file join $build $level 6_final.odb]
-set spef [file join $build $level 6_final.spef]
+set database [file join $level_dir 6_final.odb]
+set spef [file join $level_dir 6_final.spef]
 set macro_views {}
 if {$level eq "evm_top"} {
   set macro_views [list [file join $build evm_slice evm_slice_$corner.lib]]

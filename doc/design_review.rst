@@ -373,8 +373,8 @@ both test modes. The runs named below are those of ECO 1's bench
        0.53 ns of ``rst_n`` at SS, so a transfer at the first ``clk`` edge
        after the fall may still complete, and it is dropped with the other
        events in flight. ``reg_ack`` falls within 0.36 ns of ``reg_rst_n``.
-     - ``runt_reset`` (every edge from the second after the fall), own
-       timing of the paths (``runs/eco1.rst``)
+     - ``runt_reset`` (every edge after the fall, in RTL without delays),
+       own timing of the paths with clear arcs on (``runs/eco1.rst``)
    * - E6
      - The plan said that either reset clears both sides of the register
        port, while the specification kept ``reg_ack`` through a core reset.

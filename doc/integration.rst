@@ -19,6 +19,28 @@ rewritten by ``scripts/integration_tables`` from the hand-off LEFs and the
 sign-off reports, and every other figure carries a ``figure-source`` comment
 that names where it was taken from.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1's database with ECO 1 (``runs/eco1.rst``). The
+ECO changed three output gates of the top and added a branch of the core
+reset to them, in free sites, without moving a cell. For chip integration:
+
+* The outline, the pins and their order, the supplies, the bumps and the
+  four slices are those of release 1.1. The slice's views are unchanged.
+* ``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` are gated by the core
+  reset's last hold stage instead of the ``rst_n`` pin. Their ``clk`` arcs
+  in the top's views now also start at that stage. In ``func`` they fall
+  through the stage's asynchronous clear, within 0.53 ns of the pin at SS,
+  which the views do not model. The views' combinational arcs from
+  ``rst_n`` and the new ones from ``test_mode`` are the synchronizer's
+  bypass, which serves ``capture`` and ``shift`` only.
+* The one-cycle minimum on ``rst_n`` is gone. A low pulse of at least 70 ps
+  on ``rst_n`` or 80 ps on ``reg_rst_n`` is a full reset of its domain,
+  whatever its phase against the clocks.
+* Every other port, budget, chain, test and BIST figure is as in release
+  1.1. The top has 4 more cells (24,306 placed) and 0.6 um2 more cell area.
+
 Hand-off views
 --------------
 

@@ -247,6 +247,15 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - ECO 1 on a copy of release 1.1's build, the working tree just before commit 583abf8 (:doc:`eco1`)
+     - ``evm_top`` (``evm_top-eco1``)
+     - ECO stage on the routed top, whole sign-off (SIGNOFF FAIL: ``goals``, with ``nets_rerouted`` 23 against 20 and the first ``cells_removed`` goal of 3, and ``faults``, judged then on ``bench``; figures recorded), own checks pass
+     - +3.9
+     - 0
+     - +5.3 (capture, SS), +9.7 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -269,8 +269,9 @@ mid-traffic and in both test modes, cycle by cycle.
      - The plan did not say how ``sel_ready``, ``fb_ready`` and
        ``sel_resp_valid`` fall at once behind a synchronous reset.
      - minor
-     - No change to the design: each is gated by the ``rst_n`` pin at the
-       port. The plan now says so.
+     - No change to the design then: each was gated by the ``rst_n`` pin at
+       the port, and the plan said so. Since ECO 1 each is gated by the core
+       reset instead (E1 below).
      - ``core_reset`` (no transfer in the cycle in which ``rst_n`` falls)
    * - C4
      - A pulse on ``rst_n`` shorter than the clear of every stage may clear

@@ -11,7 +11,9 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-The figures below come from release 1.1, ``make -j2 signoff`` from a
+Release 1.2 (commit 583abf8) changed only what the next section lists, and
+its run (``runs/release_1_2.rst``) gives the same figures elsewhere. The
+figures below come from release 1.1, ``make -j2 signoff`` from a
 clean checkout of commit fca8d32, and its sign-off runs; a ``build/`` path
 in a ``figure-source`` comment is a file of that run's checkout. Release
 1.0's figures are in its run record. The tables marked as generated are

@@ -256,6 +256,24 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - release 1.2: clean checkout of commit 583abf8, ``make -j2 signoff`` (:doc:`release_1_2`)
+     - ``evm_slice``
+     - routed, whole sign-off (SIGNOFF PASS, 29 passed), shift power run, own checks pass
+     - +63.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.2: clean checkout of commit 583abf8, ``make -j2 signoff`` (:doc:`release_1_2`)
+     - ``evm_top`` (``evm_top-eco1``)
+     - release 1.1's top, ECO 1, whole sign-off (SIGNOFF OPEN, 31 passed, open on the ECO's ``nets_rerouted`` goal), shift power run, runt round, own checks pass, hand-off read back
+     - +3.9
+     - 0
+     - +5.3 (capture, SS), +9.7 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report
@@ -361,3 +379,8 @@ slice's build overlaps the mutants and no check is dropped. On commit
 df787b0 ``.ci/run`` passed in 1,403 s (23 minutes), on a machine that was
 also building and signing off the release candidate. On commit 054ebb0, with
 nothing else running, it passed in 1,224 s (20 minutes).
+
+``.ci/run`` on a fresh clone of commit 583abf8, which adds ECO 1's bench with
+its mutants and coverage as a fifth part (``make -j5 test``), passed in
+1,850 s (31 minutes), at low priority beside the release 1.2 run on the same
+machine.

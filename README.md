@@ -17,7 +17,7 @@ holds the notes for chip integration.
 
 ## Status
 
-**Release 1.2 is commit RELEASE12** (`runs/release_1_2.rst`): release 1.1's
+**Release 1.2 is commit 583abf8** (`runs/release_1_2.rst`): release 1.1's
 database with ECO 1 (`runs/eco1.rst`). ECO 1 keeps `sel_ready`, `fb_ready`
 and `sel_resp_valid` low through a reset pulse of any width down to the
 clear pins' minimum (70 ps on `rst_n`, 80 ps on `reg_rst_n`), where release
@@ -26,7 +26,10 @@ are unchanged: `make` builds release 1.1's top, applies
 `eco/eco1_runt_reset.patch` to a copy under `build/eco1`, and the scripted
 stage `flow/evm_top_eco1/eco1.tcl` copies the patched cones into the routed
 top, an all-layer ECO that adds 8 cells, removes 4 and moves none. Built from
-a clean checkout by `make -j2 signoff`, it gives RESULT12. Every own script
+a clean checkout by `make -j2 signoff`, it gives SIGNOFF PASS at `evm_slice` (29 checks) and SIGNOFF OPEN at
+`evm_top-eco1` in `func`, `capture` and `shift`: 31 checks pass, `frozen`
+and `lock` included, and only the ECO's own `nets_rerouted` goal is open, so
+the ECO'd top is not fully signed off. Both shift power runs pass. Every own script
 passes on the ECO'd top, flat timing included (setup +3.9 ps at SS, hold
 +3.4 ps at FF), the runt round fails on release 1.1's RTL and passes on the
 patched copy, and the hand-off views were written and read back.
@@ -75,7 +78,7 @@ netlist's structure, and no run applies a reset pulse in `capture`.
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
-Every figure in the table comes from the release run of commit RELEASE12:
+Every figure in the table comes from the release run of commit 583abf8:
 the sign-off checks and power runs of `evm_slice` and `evm_top-eco1`,
 `scripts/own_checks` on its build, and the bench inside sign-off.
 Outlines: the slice is 101.52 x 68.58 um and the top 453.168 x 112.86 um.

@@ -784,9 +784,10 @@ cycle on ``rst_n``, and release 1.2 has no such rule.
        ``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` low within
        0.53 ns at SS, without a ``clk`` edge. A register request that is
        not yet acknowledged is held.
-     - The block clears the blacklist and fills every record, about 8,200
-       core cycles, then raises both readies. A held register request is
-       then performed once and acknowledged.
+     - The block clears the blacklist and fills every record, then raises
+       both readies. The first ``clk`` edge that samples them high is the
+       8,214th rising edge after ``rst_n`` rises. A held register request
+       is then performed once and acknowledged.
    * - ``reg_rst_n``
      - Affects only the register port logic on ``reg_clk``. It drops
        ``reg_ack`` and forgets a request in progress, though one that has
@@ -1018,10 +1019,10 @@ register port in ``func``. The run is one register write, then polling.
 
 .. figure-source: doc/test.rst, Running BIST; README.md (bench figures)
 
-A run takes about 28,700 core cycles (26.1 us) from an idle block, 20,482 of
-them in the banks' march and about 8,200 in the fill that follows. Pass bit
-``4 x n + k`` of ``BIST_STATUS`` is SRAM ``k`` of slice ``n``, and bits 16
-and 17 are the two banks. The Running BIST section of the Malchow-EVM test
+From an idle block a run keeps both readies low for 28,701 core cycles
+(26.1 us): 8 to drain, 20,482 in the banks' march and 8,211 in the fill
+that follows. Pass bit ``4 x n + k`` of ``BIST_STATUS`` is SRAM ``k`` of
+slice ``n``, and bits 16 and 17 are the two banks. The Running BIST section of the Malchow-EVM test
 structures gives the register values of every step.
 
 Timing

@@ -223,13 +223,14 @@ ECN, loss or timeout (kinds 1, 2, 3)
    inserts the pair (destination, old value) into the blacklist and writes
    the slot with the event's fresh value (see `Fresh values`_), counts 0,
    stamp ``now`` and valid set. If the fresh value was found in the
-   blacklist, the slot is written with valid clear instead, and a refill
-   follows.
+   blacklist, the slot is written with the fresh value, counts 0, stamp
+   ``now`` and valid clear, and a refill follows.
 
 Feedback to an invalid slot
    A feedback of any kind to a slot whose valid bit is clear, or to a slot
-   of ``POOL_DEPTH`` or above, changes nothing and adds one to
-   ``INVALID_COUNT``.
+   of ``POOL_DEPTH`` or above, changes no record and adds one to
+   ``INVALID_COUNT``. A feedback of kind 1 to 3 still draws its candidate,
+   which advances the event count and counts in ``HIT_COUNT`` if found.
 
 Fresh values
 ------------
@@ -262,8 +263,9 @@ advances by one for every candidate that it numbers.
   feedbacks are never accepted in one cycle, so the order is that of
   acceptance.
 * The refill count (``source`` 1) numbers refill candidates. A fill sets it
-  to 0. Refills are served in the order in which their slots were written
-  invalid, one candidate per lookup, until one is clean.
+  to 0. Each refill draws one candidate per lookup until one is clean.
+  Refills of one slice are served in the acceptance order of their retiring
+  feedbacks. The order between slices is free.
 
 A candidate is clean when the blacklist does not hold the pair
 (destination, candidate).
@@ -283,7 +285,9 @@ direct-mapped. A pair (``d``, ``v``) lives only at its index:
 A pair inserted at an index replaces the pair that was there, which can then
 be issued again. Pairs of one index always come from one slice, whose
 retirements are inserted in the order of their events' acceptance, so the
-surviving pair is the last one retired.
+surviving pair is the last one retired. A candidate is never checked
+against the pair that its own event retires, so a slot can be written
+again, valid, with the value it retired.
 
 A candidate is checked against the blacklist as it stands when its lookup
 reads the bank, including retirements still queued for insertion. A
@@ -304,18 +308,21 @@ is clean, then writes the slot with that value, counts 0, valid set, and the
 stamp of the retiring event. Between the retirement and the refill the slot
 is invalid. A refill lands no earlier than 10 cycles after the acceptance
 of the retiring feedback, since its candidate is drawn only once the
-retirement notice reaches the top, and one whose first candidate is clean
-lands within 60 cycles, counting ``fb_ready`` low cycles. A feedback accepted for the slot in between is a feedback to an
-invalid slot. A select in between does not see the slot.
+retirement notice reaches the top. It lands within 60 cycles of the
+acceptance of its retiring feedback, plus 16 cycles for each lookup of the
+refills served ahead of it, and 16 more for each further lookup of its own.
+A feedback accepted for the slot in between is a feedback to an invalid
+slot. A select in between does not see the slot.
 
 Ready and throughput
 --------------------
 
 ``sel_ready`` and ``fb_ready`` are low during a core reset, during a fill and
-during BIST. ``fb_ready`` also falls for one cycle for each refill lookup,
-and while the insert queue has no entry to reserve, and it can fall in
-alternate cycles while few entries are free. ``sel_ready`` falls while the
-reorder buffer or the queues of the slices are full.
+during BIST. Both readies fall while the queues of any slice are full, and
+``sel_ready`` also while the reorder buffer is full. ``fb_ready`` also
+falls for one cycle for each refill lookup, and while the insert queue has
+no entry to reserve, and it can fall in alternate cycles while few entries
+are free.
 
 With selects and feedback spread evenly over the four slices (select to
 slice ``t mod 4`` and feedback to slice ``(t + 2) mod 4`` in cycle ``t``,
@@ -330,7 +337,11 @@ Select latency
 slice has no other event in progress. A select accepted two cycles after a
 feedback to the same slice, with ``k`` even, still answers in 8 cycles. In
 the sustained workload of the previous section no select waits longer than
-10 cycles.
+10 cycles. Under contention a select waits behind at most four events in
+the top's queue for its slice and four in the slice's own queue, and the
+slice takes one every two cycles, so ``sel_resp_valid`` comes by cycle
+``k + 25``, later only by two cycles for each refill or fill write that
+enters the slice ahead of it.
 
 Reset and fill
 --------------
@@ -342,13 +353,14 @@ waiting for a ``clk`` edge. When ``rst_n`` rises, the block clears the
 blacklist and fills every record. The
 fill writes slot ``s`` of destination ``d`` with value
 ``evm_hash(d, SEED, 0, 1024 x s + d)``, counts 0, stamp 0 and valid set,
-then sets ``C`` to 0 and raises both readies. The readies stay low for about
-1024 x ``POOL_DEPTH`` + 16 cycles.
+then sets ``C`` to 0 and raises both readies. With ``POOL_DEPTH`` 8, the
+first ``clk`` edge that samples both readies high is the 8,214th rising edge
+after ``rst_n`` rises.
 
 A fill also follows each BIST run, and a write of 1 to ``CONTROL.FILL``.
-Both first drop the readies and wait until no event, response or notice is
-in flight. Each fill uses the ``SEED`` value of its start and restarts both
-candidate counts.
+Both first drop both readies in the same cycle and wait until no event,
+response or notice is in flight. Each fill uses the ``SEED`` value of its
+start and restarts both candidate counts.
 
 A register port reset (``reg_rst_n`` low) affects only the register port.
 It drops ``reg_ack``, and a request in progress is forgotten by the port.
@@ -418,8 +430,13 @@ An access is a four-phase handshake on ``reg_clk``. The requester sets
 holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the
 access is done and, for a read, presents ``reg_rdata`` with it. The
 requester then lowers ``reg_req``, the block lowers ``reg_ack``, and the next
-request may start once ``reg_ack`` is low. An access takes about eight
-``reg_clk`` cycles.
+request may start once ``reg_ack`` is low. Outside a core reset, ``reg_ack``
+rises within 7 ``reg_clk`` edges of the edge that first samples ``reg_req``
+high: one edge registers the request, two accept and send it across, the
+core answers within one ``reg_clk`` period, and the completion takes two
+synchronizer stages, one more edge if it just misses the first, and one edge
+to raise ``reg_ack``. It falls within 3 edges of the edge that first samples
+``reg_req`` low.
 
 Resets against an access:
 
@@ -444,8 +461,10 @@ Registers
 ---------
 
 Addresses are register numbers. Unlisted addresses read 0 and ignore writes,
-and writes to read-only registers are ignored. The register file is in the
-core domain, so a core reset returns it to the defaults below.
+and writes to read-only registers are ignored. Bits outside a listed field
+read 0 and ignore writes. The register file is in the core domain, so a core
+reset returns it to the defaults below. FILL and BIST change no register,
+and the counters keep counting.
 
 .. list-table::
    :header-rows: 1
@@ -542,15 +561,16 @@ core domain, so a core reset returns it to the defaults below.
 (``k`` = slot / 2), and bits 16 and 17 are blacklist banks 0 and 1. Pass
 bits and done are cleared when a run starts and set at its end, and stay
 until the next run or a core reset. A write of ``START`` or ``FILL`` while a
-fill or BIST is in progress is ignored.
+fill or BIST is in progress is ignored. While a FILL waits for the drain,
+``STATUS`` reads 0x85, and while BIST waits for it, 0x86.
 
 Registers against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to ``SEED``, a threshold or ``STAMP_SHIFT`` takes effect some cycles
-after its acknowledge. For events in flight around the write, the order is
-free: each sees either the old or the new value. A testbench changes them
-with no event in flight. ``STAMP_SHIFT`` changes ``now`` at once, since it
+A write to ``SEED``, a threshold or ``STAMP_SHIFT`` applies to every event
+accepted after ``reg_ack`` rises. For events in flight around the write, the
+order is free: each sees either the old or the new value. A testbench
+changes them with no event in flight. ``STAMP_SHIFT`` changes ``now`` at once, since it
 only selects bits of ``C``. The counters count an event once it has taken
 effect, so a read during traffic returns a value between the counts of the
 events accepted before the request and after the acknowledge.
@@ -561,7 +581,8 @@ BIST
 A write of 1 to ``BIST_CONTROL.START`` drops both readies. Events already
 accepted complete normally and every select still gets its response. Once
 nothing is in flight, a march C- runs on all 18 SRAMs in parallel, and the
-fill follows. BIST takes about 23,000 cycles plus the fill. Status bit 1
+fill follows. From an idle block both readies stay low for 28,701 cycles:
+8 to drain, 20,482 for the march and 8,211 for the fill. Status bit 1
 and ``BIST_STATUS`` bit 30 are high from the write until the fill has
 started.
 

@@ -255,7 +255,10 @@ banks in parallel, while it sends one fill write a cycle for every record.
 The fill takes 1,024 x ``POOL_DEPTH`` cycles, 8,192 for a depth of 8, plus
 the pipeline. BIST is a march C- of 10 operations a word: 2,560 cycles for
 the slices' SRAMs and 20,480 for the banks, all in parallel, followed by the
-fill, about 29,000 cycles or 26 us in all.
+fill. From an idle block both readies stay low for 28,701 cycles (26.1 us):
+8 to drain, 20,482 for the march and 8,211 for the fill. After a core reset
+the first ``clk`` edge that samples both readies high is the 8,214th rising
+edge after ``rst_n`` rises.
 
 Sizes and margins
 -----------------

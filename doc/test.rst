@@ -491,9 +491,9 @@ Running BIST
 ~~~~~~~~~~~~
 
 Software runs BIST with one write and then polls. Every access is a
-four-phase handshake on ``reg_clk`` that takes about eight ``reg_clk``
-cycles. The values below assume ``POOL_DEPTH`` 8, which ``STATUS`` shows in
-bits 7:4.
+four-phase handshake on ``reg_clk``, bounded as the Register port section
+of the Malchow-EVM interface gives. The values below assume ``POOL_DEPTH``
+8, which ``STATUS`` shows in bits 7:4.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +552,9 @@ The run is timed in core cycles from the write's arrival in the core domain.
      - the bank engine, the longer of the two kinds
    * - Fill
      - 8,211
-     - 8,192 record writes and the pipeline, as after a reset
+     - 8,192 record writes and the pipeline
    * - In all
-     - about 28,700 (26.1 us at 909 ps)
+     - 28,701 (26.1 us at 909 ps), with both readies low throughout
      -
 
 The bench measures a run started under traffic: done is read back within

@@ -240,7 +240,7 @@ ECO1_TOP := $(BUILD)/evm_top_eco1
 ECO1_PATCH := eco/eco1_runt_reset.patch
 ECO1_NETLIST := $(ECO1)/build/evm_top/1_synth.v
 
-.PHONY: eco1_copy eco1 eco1_runt signoff_release_top
+.PHONY: eco1_copy eco1 eco1_runt signoff_release_top signoff_eco1
 
 eco1_copy: $(ECO1)/copied
 eco1: $(ECO1_TOP)/6_final.gds
@@ -292,12 +292,53 @@ $(ECO1_TOP)/evm_top.lef: $(ECO1_TOP)/stamps/abstract
 $(ECO1_TOP)/evm_top_%.lib: $(ECO1_TOP)/stamps/abstract
 	$(call run,evm_top_eco1,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
 
-# hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode
-# Since release 1.2 the top in the hand-off is the one after ECO 1, under the name evm_top.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP := $(ECO1_TOP)
+# ECO 2 on release 1.2's top
+# The top after ECO 1 closes its ports through the clear pins of the core reset's last
+# hold stage. ECO 2 changes no logic: flow/evm_top_eco2/eco2.tcl repairs the drive and
+# placement of that path on the routed database, with the clear arcs timed.
+ECO2_TOP := $(BUILD)/evm_top_eco2
 
-handoff: $(SLICE)/6_final.gds $(HANDOFF_TOP)/6_final.gds $(SLICE_VIEWS) $(ECO1_VIEWS)
+.PHONY: eco2 reset_arcs_round
+
+eco2: $(ECO2_TOP)/6_final.gds
+
+$(ECO2_TOP)/stamps/6_final: flow/evm_top_eco2/eco2.tcl flow/evm_top_eco2/setup.tcl flow/evm_top/setup.tcl \
+    flow/lib/extract.tcl $(LIB_TCL) constraints/evm_top.func.sdc $(ECO1_TOP)/6_final.odb \
+    $(SLICE_VIEWS) FORCE
+	$(stamp)
+
+$(ECO2_TOP)/6_final.odb: $(ECO2_TOP)/stamps/6_final
+	$(call run,evm_top_eco2,eco2,$(OPENROAD) flow/evm_top_eco2/eco2.tcl)
+	$(call run,evm_top_eco2,6_extract,STAGE=6_final $(OPENROAD) flow/lib/extract.tcl)
+
+$(ECO2_TOP)/6_final_stream.def: $(ECO2_TOP)/6_final.odb flow/views/def_vias.tcl
+	tclsh flow/views/def_vias.tcl $(ECO2_TOP)/6_final.def $@ evm_top_
+
+GDS_LEFS_evm_top_eco2 := $(GDS_LEFS_evm_top)
+GDS_MERGE_evm_top_eco2 := $(GDS_MERGE_evm_top)
+GDS_DEF_evm_top_eco2 := $(ECO2_TOP)/6_final_stream.def
+GDS_STREAM_evm_top_eco2 := $(GDS_DEF_evm_top_eco2)
+GDS_NAME_evm_top_eco2 := evm_top
+
+# views of the top after ECO 2, written from its own database and parasitics
+ECO2_VIEWS := $(ECO2_TOP)/evm_top.lef $(foreach corner,ss ff tt,$(ECO2_TOP)/evm_top_$(corner).lib)
+
+$(ECO2_TOP)/stamps/abstract: flow/lib/abstract.tcl flow/evm_top_eco2/setup.tcl flow/evm_top/setup.tcl \
+    $(LIB_TCL) constraints/evm_top.model.sdc $(ECO2_TOP)/6_final.odb FORCE
+	$(stamp)
+
+$(ECO2_TOP)/evm_top.lef: $(ECO2_TOP)/stamps/abstract
+	$(call run,evm_top_eco2,abstract_lef,VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
+
+$(ECO2_TOP)/evm_top_%.lib: $(ECO2_TOP)/stamps/abstract
+	$(call run,evm_top_eco2,abstract_$*,VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode
+# Since release 1.3 the top in the hand-off is the one after ECO 2, under the name evm_top.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP := $(ECO2_TOP)
+
+handoff: $(SLICE)/6_final.gds $(HANDOFF_TOP)/6_final.gds $(SLICE_VIEWS) $(ECO2_VIEWS)
 	@for pair in evm_slice:$(SLICE) evm_top:$(HANDOFF_TOP); do \
 	  level=$${pair%%:*}; folder=$${pair#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -311,7 +352,7 @@ handoff: $(SLICE)/6_final.gds $(HANDOFF_TOP)/6_final.gds $(SLICE_VIEWS) $(ECO1_V
 	scripts/chain_table $(HANDOFF)/evm_top/evm_top.v $(HANDOFF)/evm_slice/evm_slice.v --csv $(HANDOFF)
 	@ls -l $(HANDOFF)/*
 
-# whole sign-off of the slice and of the top after ECO 1 from a clean checkout, both
+# whole sign-off of the slice and of the top after ECO 2 from a clean checkout, both
 # power runs, and the own checks
 # The slice sees its group's clock, one clk pulse in five, while the bench's clk runs at
 # 909 ps, so its shift workload is judged in its func configuration, whose clock that is.
@@ -319,8 +360,8 @@ SHIFT_POWER := -D power_test=shift -D power_from=shift_start_ns -D power_to=shif
 
 # Each level's runs leave their status in build/signoff/status, and the own checks and
 # the read-back follow once both are done. With make -j2 the slice is signed off while
-# the top is built. Release 1.1's top is built as the ECO's start and not signed off
-# again here (make signoff_release_top does that).
+# the top is built. Release 1.1's top and the top after ECO 1 are built as the ECOs' starts
+# and not signed off again here (make signoff_release_top and signoff_eco1 do that).
 STATUS := $(BUILD)/signoff/status
 
 signoff_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
@@ -333,15 +374,23 @@ signoff_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
 # The top's check of its levels reads the slice's run, so the slice goes first.
 signoff_top: handoff signoff_slice
 	@mkdir -p $(STATUS); status=0; \
-	$(SIGNOFF) signoff/evm_top_eco1.toml || status=1; \
-	$(SIGNOFF) signoff/evm_top_eco1.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
-	  --out $(BUILD)/signoff/evm_top-eco1_shift_power || status=1; \
+	$(SIGNOFF) signoff/evm_top_eco2.toml || status=1; \
+	$(SIGNOFF) signoff/evm_top_eco2.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
+	  --out $(BUILD)/signoff/evm_top-eco2_shift_power || status=1; \
 	echo $$status > $(STATUS)/evm_top
 
 signoff_release_top: $(TOP)/6_final.gds signoff_slice
 	$(SIGNOFF) signoff/evm_top.toml
 	$(SIGNOFF) signoff/evm_top.toml --only power,ir $(SHIFT_POWER) -D power_mode=shift \
 	  --out $(BUILD)/signoff/evm_top_shift_power
+
+signoff_eco1: $(ECO1_TOP)/6_final.gds signoff_slice
+	$(SIGNOFF) signoff/evm_top_eco1.toml
+
+# The clear-arc check must fail on release 1.2's top, whose ports close late, and pass on
+# the top after ECO 2 (in scripts/own_checks).
+reset_arcs_round: $(ECO1_TOP)/6_final.odb
+	$(MAKE) -f tests/cases/Makefile late_reset unreadable_reset_arcs CHECK_DIR=$(BUILD)/checks
 
 # ECO 1's runt round, seen to fail on release 1.1's RTL and to pass on the patched copy
 eco1_runt: $(ECO1)/copied
@@ -354,14 +403,15 @@ eco1_runt: $(ECO1)/copied
 signoff: signoff_top
 	@status=$$(cat $(STATUS)/evm_slice $(STATUS)/evm_top | sort -n | tail -1); \
 	$(MAKE) eco1_runt || status=1; \
-	HANDOFF=$(HANDOFF) scripts/own_checks evm_slice evm_top_eco1 || status=1; \
+	$(MAKE) reset_arcs_round || status=1; \
+	HANDOFF=$(HANDOFF) scripts/own_checks evm_slice evm_top_eco2 || status=1; \
 	scripts/handoff_readback --handoff $(HANDOFF) --signoff $(BUILD)/signoff --top $(HANDOFF_TOP) \
-	  --top-signoff $(BUILD)/signoff/evm_top-eco1 || status=1; \
+	  --top-signoff $(BUILD)/signoff/evm_top-eco2 || status=1; \
 	exit $$status
 
 # floorplan pictures of both final databases
-pictures: $(SLICE)/6_final.odb $(ECO1_TOP)/6_final.odb
-	$(PYTHON_EXE) scripts/layout_png.py $(ECO1_TOP)/6_final.def runs/pictures/evm_top.png
+pictures: $(SLICE)/6_final.odb $(ECO2_TOP)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO2_TOP)/6_final.def runs/pictures/evm_top.png
 	$(PYTHON_EXE) scripts/layout_png.py --width 600 $(SLICE)/6_final.def runs/pictures/evm_slice.png
 
 # CI: the slice through global placement, then its gate
@@ -392,15 +442,15 @@ FORCE:
 .SECONDARY:
 
 # the README's test command: bench with mutants and coverage, the slice through global placement,
-# the early sign-off of both levels, and the floorplan and scan targets
-# The bench checks of both levels and of ECO 1, the bound check and the flow share
+# the early sign-off of both levels on their placed databases, and the floorplan and scan targets
+# The bench checks of both levels and of the ECO'd top, the bound check and the flow share
 # nothing, so with make -j5 test they run side by side, and the flow, the longest, sets
 # the time.
 SIGNOFF := signoff run
 
-.PHONY: test test_bench_top test_bench_slice test_bench_eco1 test_bounds test_flow
+.PHONY: test test_bench_top test_bench_slice test_bench_eco test_bounds test_flow
 
-test: test_bench_top test_bench_slice test_bench_eco1 test_bounds test_flow
+test: test_bench_top test_bench_slice test_bench_eco test_bounds test_flow
 
 test_bench_top:
 	$(SIGNOFF) signoff/evm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
@@ -408,9 +458,9 @@ test_bench_top:
 test_bench_slice:
 	$(SIGNOFF) signoff/evm_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
 
-# ECO 1's bench, mutants included, on the patched copy of the RTL and bench
-test_bench_eco1: $(ECO1)/copied
-	$(SIGNOFF) signoff/evm_top_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco1
+# the ECO'd top's bench, mutants included, on the patched copy of the RTL and bench
+test_bench_eco: $(ECO1)/copied
+	$(SIGNOFF) signoff/evm_top_eco2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco
 
 test_bounds:
 	tests/cases/bound_check evm_top
@@ -419,4 +469,4 @@ test_flow:
 	$(MAKE) ci
 	$(SIGNOFF) signoff/evm_slice.toml --early $(SLICE)/3_1_global.odb
 	$(MAKE) check_floorplan
-	$(SIGNOFF) signoff/evm_top.toml --early $(TOP)/1_synth.v
+	$(SIGNOFF) signoff/evm_top.toml --early $(TOP)/3_place.odb

@@ -3,8 +3,8 @@
 # MODE and CORNER (SS or FF) are set by the caller, BLOCK defaults to evm_top, and SDC_DIR
 # names the constraints (the hand-off's, in scripts/own_checks). TOP_VIEWS and
 # SLICE_VIEWS are folders holding 6_final.v and 6_final.spef of each level, by default the
-# build folder of the block's settings (build/evm_top, or build/evm_top_eco1 for the top
-# after ECO 1) and build/evm_slice.
+# build folder of the block's settings (build/evm_top, or build/evm_top_eco2 for the top
+# after ECO 2) and build/evm_slice.
 
 proc stop {message} {
   puts "ERROR $message"
@@ -12,7 +12,7 @@ proc stop {message} {
 }
 
 # The flow's settings name the kit's views. They are read first, since they use some of
-# the same variable names (corner). A block such as evm_top_eco1 is timed as its design.
+# the same variable names (corner). A block such as evm_top_eco2 is timed as its design.
 set block [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "evm_top"}]
 source [file join flow $block setup.tcl]
 set level $design

@@ -14,8 +14,8 @@ MACROS = ["fakeram_256x64", "fakeram7_2048x39"]
 
 
 # Levels that keep another level's design name in a build folder of their own
-# (build/LEVEL), such as the top after ECO 1
-DESIGNS = {"evm_top_eco1": "evm_top"}
+# (build/LEVEL), such as the top after ECO 1 or ECO 2
+DESIGNS = {"evm_top_eco1": "evm_top", "evm_top_eco2": "evm_top"}
 
 
 class CheckError(Exception):

@@ -7,18 +7,20 @@ SHELL := bash
 SLICE_DB ?= build/evm_slice/6_final.odb
 SLICE_NETLIST ?= build/evm_slice/6_final.v
 TOP_DB ?= build/evm_top/2_floorplan.odb
+# release 1.2's top, whose ports close late through the clear pins
+LATE_TOP ?= evm_top_eco1
 CHECK_DIR ?= build/checks
 export CHECK_DIR
 CASES := $(CHECK_DIR)/cases
 OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: all misses unreadable scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock \
-  skew_detour sram_moved old_outline
+  skew_detour sram_moved old_outline late_reset
 
 all: misses unreadable
 
 misses: scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock skew_detour sram_moved \
-  old_outline
+  old_outline late_reset
 
 # $(call rejects,command[,verdict pattern])
 define rejects
@@ -86,10 +88,15 @@ old_outline:
 	$(call rejects,BLOCK=evm_top DB=$(CASES)/old_outline.odb REPORT_DIR=$(CASES)/old_outline \
 	  $(OPENROAD) scripts/check_floorplan.tcl,^fail: aspect 2.77:1)
 
+# reset through the clear pins
+late_reset:
+	@mkdir -p $(CASES)
+	$(call rejects,BLOCK=$(LATE_TOP) MODES=func scripts/reset_arcs,^FAIL rst_n to sel_resp_valid func SS)
+
 # A check that cannot read its input must stop rather than pass.
 MISSING := $(CASES)/missing
 UNREADABLE := $(foreach check,scan_shift_sim four_state_sim flat_timing clock_skew cell_mix \
-  check_floorplan,unreadable_$(check))
+  check_floorplan reset_arcs,unreadable_$(check))
 
 .PHONY: $(UNREADABLE)
 
@@ -117,6 +124,9 @@ unreadable_flat_timing:
 
 unreadable_clock_skew:
 	$(call stops,BLOCK=evm_slice SLICE_VIEWS=$(MISSING) MODES=func CORNERS=SS scripts/clock_skew)
+
+unreadable_reset_arcs:
+	$(call stops,TOP_VIEWS=$(MISSING) MODES=func scripts/reset_arcs)
 
 unreadable_cell_mix:
 	$(call stops,BLOCK=evm_slice DB=$(MISSING).odb $(OPENROAD) scripts/cell_mix.tcl)

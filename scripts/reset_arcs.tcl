@@ -12,6 +12,12 @@ set report_base [file join $check_dir reset_arcs $block]
 file mkdir $report_base
 
 set sta_preset_clear_arcs_enabled 1
+set misses 0
+
+set pass [expr {$unannotated == 0 && $partial == 0}]
+incr misses [expr {!$pass}]
+puts [format "%s parasitics %s %s: %d drivers unannotated, %d partly" \
+  [expr {$pass ? "PASS" : "FAIL"}] $mode $corner $unannotated $partial]
 
 # endpoints that each reset must reach in time
 # The four slice reset registers each drive one slice's rst_n.
@@ -42,7 +48,6 @@ proc through_clear {path} {
   return 0
 }
 
-set misses 0
 foreach port {rst_n reg_rst_n} {
   set paths [find_timing_paths -from [get_ports $port] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]

@@ -25,8 +25,11 @@ foreach corner $corners {
 set sta_preset_clear_arcs_enabled 1
 
 # reset paths as they stand
+# Each search frees the paths of the one before, so every path is read as it is found.
+set worst_slack 1e9
 proc reset_paths {title} {
-  global eco_outputs report
+  global eco_outputs report worst_slack
+  set worst_slack 1e9
   foreach output $eco_outputs {
     set paths [find_timing_paths -from [get_ports rst_n] -to [get_ports $output] -path_delay max]
     set path [lindex $paths 0]
@@ -34,48 +37,43 @@ proc reset_paths {title} {
     set points [get_property $path points]
     set arrival [get_property [lindex $points end] arrival]
     lappend report [format "%-8s rst_n to %-15s %6.1f ps, slack %6.1f ps" $title $output $arrival $slack]
+    set worst_slack [expr {min($worst_slack, $slack)}]
   }
-}
-
-proc register_path {title} {
-  global report
   set paths [find_timing_paths -from [get_ports rst_n] -to [all_registers -data_pins] \
     -path_delay max -sort_by_slack]
   set path [lindex $paths 0]
-  lappend report [format "%-8s rst_n to %-15s slack %6.1f ps" $title \
-    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set slack [get_property $path slack]
+  lappend report [format "%-8s rst_n to %s, slack %6.1f ps" $title \
+    [get_full_name [get_property $path endpoint]] $slack]
+  set worst_slack [expr {min($worst_slack, $slack)}]
 }
 
 set report {}
 reset_paths before
-register_path before
 report_checks -from [get_ports rst_n] -to [get_ports $eco_outputs] -path_delay max \
   -group_path_count 3 -endpoint_path_count 1 -fields {cap slew fanout} -digits 1 \
   > $report_dir/eco2_before.rpt
 
-# cells as they stand
+# cells as they stand, fill aside
+proc is_fill {inst} {
+  return [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
-
-# repair of the reset paths
+# faster cells on the reset paths
 # The gates on the worst paths from rst_n to each of the three ports and to the worst
 # register are the pin's buffers up to the clear pins, the branch from the last hold stage
 # to the ports, and the core reset's tree to that register. Each takes the SLVT cell of
 # its own size, which shares its layout but for the implant, so nothing moves and no wire
-# changes. Repair then buffers the nets of those paths, with every cell and every other
-# net held.
+# changes.
 set path_insts [dict create]
 set path_nets [dict create]
 
-# Each search frees the paths of the one before, so every path is read as it is found.
 proc collect_path {paths} {
   global path_insts path_nets
   set points [get_property [lindex $paths 0] points]
@@ -126,50 +124,50 @@ foreach name [lsort [dict keys $path_insts]] {
   }
 }
 reset_paths swapped
-register_path swapped
 
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-foreach name [dict keys $path_nets] {
-  unset_dont_touch [get_nets $name]
+# buffers, only if the swaps fall short
+# Repair may then buffer the nets of those paths, with every cell and every other net
+# held. The router takes up every net that changes from here on, the held clock gates'
+# enables among them, so it runs only in this case.
+set buffered [expr {$worst_slack < $eco_reset_margin}]
+if {$buffered} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  foreach name [dict keys $path_nets] {
+    unset_dont_touch [get_nets $name]
+  }
+  repair_timing -setup -setup_margin $eco_reset_margin -skip_last_gasp -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  reset_paths repaired
 }
-repair_timing -setup -setup_margin $eco_reset_margin -skip_last_gasp -skip_buffer_removal \
-  -skip_pin_swap -skip_gate_cloning
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-reset_paths repaired
-register_path repaired
+restore_held_gates $held
 
-# placement
-# Every unchanged cell is locked where it stands, fill is taken out so that the new and
-# resized cells find free sites, and the rows are filled again after routing.
-remove_fillers
+# what changed
+# A cell that only changed threshold in place keeps its wires.
 set changed {}
 set swapped {}
 foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] ne $now
-      && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]
-      && [fast_master [lindex [dict get $before $name] 0]] eq [fast_master [lindex $now 0]]} {
-    lappend swapped $inst
-  } elseif {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $before $name]} {
     lappend changed $inst
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  } elseif {[dict get $before $name] ne $now} {
+    if {[lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]
+        && [fast_master [lindex [dict get $before $name] 0]] eq [fast_master [lindex $now 0]]} {
+      lappend swapped $inst
+    } else {
+      lappend changed $inst
+    }
   }
 }
-check_placement -verbose
-restore_held_gates $held
-
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     lappend report "removed $name ([lindex [dict get $before $name] 0])"
@@ -178,43 +176,55 @@ foreach name [dict keys $before] {
 foreach inst $swapped {
   lappend report "swapped [$inst getName] [lindex [dict get $before [$inst getName]] 0] -> [[$inst getMaster] getName]"
 }
-foreach inst $changed {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  set where "at [microns [$box xMin]] [microns [$box yMin]]"
-  if {[dict exists $before $name]} {
-    lappend report "changed $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName] $where"
-  } else {
-    lappend report "added   $name ([[$inst getMaster] getName]) $where"
-  }
-}
 
-# routing
-# The nets of every new, moved or resized cell lose their wires and are routed again. A
-# cell that only changed threshold keeps its wires.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+# placement and routing of new buffers
+# Fill is taken out, every other cell is locked where it stands, and the nets of the new
+# cells lose their wires and are routed again with every net that the router took up.
+remove_fillers
+if {$buffered} {
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-lappend report "[llength $changed] cells new, moved or resized, [dict size $nets] nets routed again: [lsort [dict keys $nets]]"
-write_report $report_dir/eco2.rpt [join $report \n]
-puts [join $report \n]
-
-global_route -end_incremental -guide_file $build_dir/route.guide
-if {[dict size $nets] > 0} {
+  check_placement -verbose
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend report "added   [$inst getName] ([[$inst getMaster] getName]) at [microns [$box xMin]] [microns [$box yMin]]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental -guide_file $build_dir/route.guide
   detailed_route -output_drc $report_dir/eco2_drc.rpt \
     -droute_end_iter 64 -or_seed 1 -save_guide_updates -verbose 1
+}
+
+# Every signal net must still have its wires.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+lappend report "[llength $swapped] cells swapped to SLVT, [llength $changed] added, [llength $open_nets] nets without wires"
+write_report $report_dir/eco2.rpt [join $report \n]
+puts [join $report \n]
+if {[llength $open_nets] > 0} {
+  error "nets without wires after the ECO: [lrange $open_nets 0 19]"
 }
 
 # fill, final database, DEF and netlist

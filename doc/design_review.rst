@@ -253,8 +253,9 @@ mid-traffic and in both test modes, cycle by cycle.
        slice reset registers. The top stays in reset through edge R + 3,
        after everything a slice can send at assertion.
      - ``core_reset`` (pulses under one cycle, one and two cycles in
-       mid-traffic, every response checked after the fill), sign-off
-       ``slack`` (909 ps from ``rst_n``)
+       mid-traffic, every response checked after the fill),
+       ``scripts/reset_arcs`` (909 ps from ``rst_n`` through the clear pins
+       to every register of the top)
    * - C2
      - The plan described the register port as plain toggles, which would
        repeat or lose an access across a core reset after an odd number of
@@ -371,11 +372,13 @@ both test modes. The runs named below are those of ECO 1's bench
        still take a transfer.
      - minor
      - The specification gives the window: the outputs fall within
-       0.53 ns of ``rst_n`` at SS, so a transfer at the first ``clk`` edge
-       after the fall may still complete, and it is dropped with the other
-       events in flight. ``reg_ack`` falls within 0.36 ns of ``reg_rst_n``.
+       0.44 ns of ``rst_n`` at SS, inside the 509 ps that the output budget
+       leaves of a cycle, so a transfer at the first ``clk`` edge after the
+       fall may still complete, and it is dropped with the other events in
+       flight. ``reg_ack`` falls within 0.36 ns of ``reg_rst_n``.
      - ``runt_reset`` (every edge after the fall, in RTL without delays),
-       own timing of the paths with clear arcs on (``runs/eco1.rst``)
+       ``scripts/reset_arcs`` (the paths through the clear pins against
+       909 ps and the 400 ps budget, in every rebuild; ``runs/eco2.rst``)
    * - E6
      - The plan said that either reset clears both sides of the register
        port, while the specification kept ``reg_ack`` through a core reset.

@@ -11,8 +11,9 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-Release 1.2 (commit 583abf8) changed only what the next section lists, and
-its run (``runs/release_1_2.rst``) gives the same figures elsewhere. The
+Release 1.2 (commit 583abf8) and ECO 2 (commit e090050) changed only what
+the next section lists, and their records (``runs/release_1_2.rst`` and
+``runs/eco2.rst``) give the same figures elsewhere. The
 figures below come from release 1.1, ``make -j2 signoff`` from a
 clean checkout of commit fca8d32, and its sign-off runs; a ``build/`` path
 in a ``figure-source`` comment is a file of that run's checkout. Release
@@ -21,27 +22,30 @@ rewritten by ``scripts/integration_tables`` from the hand-off LEFs and the
 sign-off reports, and every other figure carries a ``figure-source`` comment
 that names where it was taken from.
 
-Changes in release 1.2
-----------------------
+Changes since release 1.1
+-------------------------
 
-Release 1.2 is release 1.1's database with ECO 1 (``runs/eco1.rst``). The
-ECO changed three output gates of the top and added a branch of the core
-reset to them, in free sites, without moving a cell. For chip integration:
+Release 1.2 is release 1.1's database with ECO 1 (``runs/eco1.rst``), and
+ECO 2 (``runs/eco2.rst``) is applied to release 1.2's. ECO 1 changed
+three output gates of the top and added a branch of the core reset to them,
+in free sites, without moving a cell. ECO 2 gave 20 gates on the reset paths
+the SLVT cell of their own size, in place. For chip integration:
 
 * The outline, the pins and their order, the supplies, the bumps and the
   four slices are those of release 1.1. The slice's views are unchanged.
 * ``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` are gated by the core
   reset's last hold stage instead of the ``rst_n`` pin. Their ``clk`` arcs
   in the top's views now also start at that stage. In ``func`` they fall
-  through the stage's asynchronous clear, within 0.53 ns of the pin at SS,
-  which the views do not model. The views' combinational arcs from
-  ``rst_n`` and the new ones from ``test_mode`` are the synchronizer's
-  bypass, which serves ``capture`` and ``shift`` only.
+  through the stage's asynchronous clear, within 0.44 ns of the pin at SS,
+  which the views do not model (see Port timing). The views' combinational
+  arcs from ``rst_n`` and the new ones from ``test_mode`` are the
+  synchronizer's bypass, which serves ``capture`` and ``shift`` only.
 * The one-cycle minimum on ``rst_n`` is gone. A low pulse of at least 70 ps
   on ``rst_n`` or 80 ps on ``reg_rst_n`` is a full reset of its domain,
   whatever its phase against the clocks.
 * Every other port, budget, chain, test and BIST figure is as in release
-  1.1. The top has 4 more cells (24,306 placed) and 0.6 um2 more cell area.
+  1.1. The top has 4 more cells (24,306 placed), 0.6 um2 more cell area, and
+  362 SLVT cells (1.49%) where release 1.1 had 342.
 
 Hand-off views
 --------------
@@ -770,7 +774,7 @@ edges of ``clk``. A pulse of any width is a full reset, from 70 ps on
 pulse width on the synchronizers' clear pins at SS, for the edges that those
 pins see in the layout, with room for the input buffers under the 5% derate
 (see "Reset pulses" in the interface). Release 1.1 asked for one ``clk``
-cycle on ``rst_n``, and release 1.2 has no such rule.
+cycle on ``rst_n``, and release 1.2 and ECO 2 have no such rule.
 
 .. list-table::
    :header-rows: 1
@@ -782,7 +786,7 @@ cycle on ``rst_n``, and release 1.2 has no such rule.
      - Returns every core register and the register file to its default,
        drops every event in flight and every response owed, and forces
        ``sel_ready``, ``fb_ready`` and ``sel_resp_valid`` low within
-       0.53 ns at SS, without a ``clk`` edge. A register request that is
+       0.44 ns at SS, without a ``clk`` edge. A register request that is
        not yet acknowledged is held.
      - The block clears the blacklist and fills every record, then raises
        both readies. The first ``clk`` edge that samples them high is the
@@ -854,15 +858,19 @@ every data input, so the chip must drive each input with an edge of 20 ps or
 less at SS. The clocks' edges are bounded by the clock slew limit instead.
 
 The resets are bounded to one cycle of their own clock (909 ps and 10 ns) and
-have no hold check. Since release 1.2 the three core outputs fall through the
-clear of the core's last hold stage rather than straight from the pin, and
-sign-off times no arc through a clear pin. The project's own timing with
-clear arcs on gives 0.53 ns from ``rst_n`` to the outputs at SS and 0.30 ns
-at FF, against the 0.51 ns that the 909 ps bound leaves after the 400 ps
-output budget, so the first ``clk`` edge after a fall of ``rst_n`` can still
-see a ready high. A transfer at that edge is dropped with the other events
-in flight, as the interface states. ``test_mode`` and ``scan_en`` are static. They change only
-with the block idle for many cycles and the flow gives them four core cycles.
+have no hold check. The three core outputs fall through the clear of the
+core's last hold stage rather than straight from the pin, and sign-off times
+no arc through a clear pin, so ``scripts/reset_arcs`` times those arcs
+against the same bounds and budgets in every rebuild. At SS the outputs are
+low 0.44 ns after a fall of ``rst_n`` (0.27 ns at FF), within the 0.51 ns
+that the 909 ps bound leaves after the 400 ps output budget, and every
+register of the top is reset within the bound. The first ``clk`` edge after
+a fall of ``rst_n`` can still see a ready high. A transfer at that edge is
+dropped with the other events in flight, as the interface states, and none
+completes at a later edge.
+
+``test_mode`` and ``scan_en`` are static. They change only with the block
+idle for many cycles and the flow gives them four core cycles.
 
 Test
 ----

@@ -411,10 +411,11 @@ buffers) and 6 ps on ``reg_rst_n`` (54 ps).
      - at least 80 ps
 
 Outputs fall a short time after the pin. ``sel_ready``, ``fb_ready`` and
-``sel_resp_valid`` are low within 0.53 ns of the fall of ``rst_n`` at SS
-(0.30 ns at FF), and ``reg_ack`` within 0.36 ns of the fall of
-``reg_rst_n``. A transfer at the first ``clk`` edge after the fall of
-``rst_n`` may therefore still complete, and it is then dropped with the
+``sel_resp_valid`` are low at the pins within 0.44 ns of the fall of
+``rst_n`` at SS (0.27 ns at FF), inside the 509 ps that the 400 ps output
+budget leaves of one ``clk`` cycle, and ``reg_ack`` within 0.36 ns of the
+fall of ``reg_rst_n``. A transfer at the first ``clk`` edge after the fall
+of ``rst_n`` may therefore still complete, and it is then dropped with the
 other events in flight. No transfer completes at any later edge.
 
 In ``capture`` and ``shift`` the synchronizers are bypassed and the resets

@@ -190,8 +190,10 @@ is out of reset.
 At assertion the slices lag. Take edge R0 as the first edge after ``rst_n``
 falls and R as the first at which the first stage samples 1 again. Both the
 tree and the run to the slice reset registers are timed within a cycle of
-``rst_n`` (the SDC's 909 ps from the pin), so the top's registers and the
-slice reset registers are first reset at R0 or R0 + 1. A slice's registers
+``rst_n`` (the SDC's 909 ps from the pin, through the clear pins of the
+synchronizer, by ``scripts/reset_arcs``, since sign-off times no arc through
+a clear pin), so the top's registers and the slice reset registers are first
+reset at R0 or R0 + 1. A slice's registers
 follow two edges later, at R0 + 3 at the latest, so a slice can still send
 a response, a notice or a credit at edge R0 + 2. The top's registers stay in
 reset through edge R + 3, which is never earlier than R0 + 3, so everything

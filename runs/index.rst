@@ -274,6 +274,15 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - ECO 2 on a build of commit e090050 in the working tree (:doc:`eco2`)
+     - ``evm_top`` (``evm_top-eco2``)
+     - ECO stage on release 1.2's top (20 gates to SLVT in place, no net routed), sign-off ``frozen``, ``routing``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``corners`` and ``goals`` (goals on bench and area figures not measured in that subset); clear-arc check passes, and fails on release 1.2's top
+     - +3.9
+     - 0
+     - +5.3 (capture, SS)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report
@@ -384,3 +393,13 @@ nothing else running, it passed in 1,224 s (20 minutes).
 its mutants and coverage as a fifth part (``make -j5 test``), passed in
 1,850 s (31 minutes), at low priority beside the release 1.2 run on the same
 machine.
+
+Since commit 30954c6 the top's early sign-off in CI reads the placed top
+(``build/evm_top/3_place.odb``) that the floorplan and scan check already
+builds, where it read the synthesized netlist. On the netlist it judged no
+taps and timed 11,915 endpoints, since the scan flops were not yet on
+chains. On the placed top it judges the taps of all 22,862 placed cells,
+times 22,564 endpoints with the chains stitched, and matches the exceptions
+against the scan paths; it passes with nothing to fix. ``.ci/run`` on a
+fresh clone of commit e090050 passed in 1,495 s (25 minutes), at low
+priority beside the release 1.3 run.

@@ -17,6 +17,20 @@ holds the notes for chip integration.
 
 ## Status
 
+**ECO 2 is commit e090050** (`runs/eco2.rst`), on release 1.2's top. Since
+ECO 1 the three core outputs fall through the clear pin of the core reset's
+last hold stage, a path that sign-off does not time. On release 1.2 it took
+528 ps at SS against the 509 ps that the `rst_n` bound leaves after the
+400 ps output budget, so a transfer could complete at the second `clk` edge
+after a fall of `rst_n`. ECO 2 gives 20 gates on the reset paths the SLVT
+cell of their own size, in place, with no cell added or moved and no net
+routed, and the outputs are low 433 ps after the fall.
+`scripts/reset_arcs` now times every path through the clear pins in each
+rebuild, and stands in for sign-off there (`signoff/pending`, a `tool:`
+row). On a build of that commit in the working tree, `frozen`, `routing`,
+`parasitics`, `slack`, `clocks`, `electrical`, `corners` and the ECO's goals
+pass; the clean release run of that commit is recorded when it ends.
+
 **Release 1.2 is commit 583abf8** (`runs/release_1_2.rst`): release 1.1's
 database with ECO 1 (`runs/eco1.rst`). ECO 1 keeps `sel_ready`, `fb_ready`
 and `sel_resp_valid` low through a reset pulse of any width down to the
@@ -101,8 +115,9 @@ platform in `$FLOW_HOME/platforms/asap7`.
 - `make -j5 test` is the test command: the bench with mutants and coverage at both
   levels and on ECO 1's patched copy, the bench with the design's internal bounds bound in
   (`tests/cases/bound_check`), the slice through global placement with its
-  gate, the early sign-off of both levels and the floorplan and scan checks.
-  `.ci/run` runs it.
+  gate, the early sign-off of both levels on the databases that it places
+  (the slice's globally placed, the top's placed), and the floorplan and scan
+  checks. `.ci/run` runs it.
 - `make slice`, `make top` build each level to GDS. After the tree, hold is
   repaired in `shift` and `capture` with their own SDCs, and after routing a
   scripted ECO repairs each mode on extracted parasitics (`flow/lib/modes.tcl`,
@@ -115,17 +130,23 @@ platform in `$FLOW_HOME/platforms/asap7`.
   it with the locked script, and `flow/evm_top_eco1/eco1.tcl` writes the
   ECO'd top to `build/evm_top_eco1`. `make eco1_runt` runs the runt round on the patched
   copy and on release 1.1's RTL, where it must fail.
-- `make handoff` writes, for the slice and the ECO'd top, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+- `make eco2` applies ECO 2 to the top after ECO 1: `flow/evm_top_eco2/eco2.tcl`
+  gives the gates on the reset paths through the clear pins the SLVT cell of
+  their own size and writes the top to `build/evm_top_eco2`.
+  `scripts/reset_arcs` times those paths, which sign-off leaves untimed, and
+  `make reset_arcs_round` shows it failing on release 1.2's top.
+- `make handoff` writes, for the slice and the top after ECO 2, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
   standalone SDCs of each mode and corner (`scripts/resolve_sdc`, checked
   against the originals) and the chain tables to `build/handoff/`.
-- `make -j2 signoff` rebuilds both levels and ECO 1 from a clean checkout, runs
-  `signoff` whole on `evm_slice` and on `evm_top-eco1`
-  (`signoff/evm_top_eco1.toml`), the shift power and drop run of each, the
-  runt round, `scripts/own_checks`
-  (scan flush, four-state simulation, flat timing, skew across the hierarchy,
-  cell mix, floorplan and scan targets) and reads the hand-off views back
-  (`scripts/handoff_readback`). Release 1.1's top is built as the ECO's start,
-  and `make signoff_release_top` signs it off again.
+- `make -j2 signoff` rebuilds both levels, ECO 1 and ECO 2 from a clean checkout, runs
+  `signoff` whole on `evm_slice` and on `evm_top-eco2`
+  (`signoff/evm_top_eco2.toml`), the shift power and drop run of each, the
+  runt round, the clear-arc round, `scripts/own_checks`
+  (scan flush, four-state simulation, flat timing, reset timing through the
+  clear pins, skew across the hierarchy, cell mix, floorplan and scan
+  targets) and reads the hand-off views back (`scripts/handoff_readback`).
+  Release 1.1's top and the top after ECO 1 are built as the ECOs' starts,
+  and `make signoff_release_top` and `make signoff_eco1` sign them off again.
 - `make pictures` draws both floorplans (`scripts/layout_png.py`).
 - `make -f tests/cases/Makefile` runs the bad inputs that each own check must
   reject.

@@ -283,6 +283,24 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - release 1.3 candidate: clean checkout of commit e090050, ``make -j2 signoff`` (:doc:`release_1_3_candidate`)
+     - ``evm_slice``
+     - routed, whole sign-off (SIGNOFF PASS, 29 passed), shift power run, own checks pass
+     - +63.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.3 candidate: clean checkout of commit e090050, ``make -j2 signoff`` (:doc:`release_1_3_candidate`)
+     - ``evm_top`` (``evm_top-eco2``)
+     - release 1.2's top, ECO 2, whole sign-off (SIGNOFF FAIL on ``record`` alone, 31 passed; SIGNOFF PASS on the same build once recorded), shift power run, runt and clear-arc rounds, own checks pass, hand-off read back
+     - +3.9
+     - 0
+     - +5.3 (capture, SS), +9.7 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report

@@ -154,3 +154,55 @@ evm_top-eco1,setup_slack_ns,0.003853
 evm_top-eco1,synth_cells,21100
 evm_top-eco1,timed_endpoints,22564
 evm_top-eco1,wire_length_um,299170
+evm_top-eco2,bench_bank0_feedback_per_kcycle,494
+evm_top-eco2,bench_bank1_feedback_per_kcycle,488
+evm_top-eco2,bench_bist_and_fill_cycles,28759
+evm_top-eco2,bench_bist_cycles,21628
+evm_top-eco2,bench_control_fill_cycles,8151
+evm_top-eco2,bench_cycles,21646
+evm_top-eco2,bench_feedback_per_kcycle,1000
+evm_top-eco2,bench_fill_cycles,8213
+evm_top-eco2,bench_full_queue_refills,48
+evm_top-eco2,bench_hash_kernel_size,31
+evm_top-eco2,bench_invalid_slot0_refill_seen_after_cycles,11
+evm_top-eco2,bench_invalid_slot1_refill_seen_after_cycles,11
+evm_top-eco2,bench_invalid_slot2_refill_seen_after_cycles,11
+evm_top-eco2,bench_invalid_slot3_refill_seen_after_cycles,11
+evm_top-eco2,bench_queued_pair0_cycles,50
+evm_top-eco2,bench_queued_pair1_cycles,50
+evm_top-eco2,bench_refill0_candidates,2
+evm_top-eco2,bench_refill0_seen_after_cycles,19
+evm_top-eco2,bench_refill1_candidates,1
+evm_top-eco2,bench_refill1_seen_after_cycles,17
+evm_top-eco2,bench_refill2_candidates,1
+evm_top-eco2,bench_refill2_seen_after_cycles,25
+evm_top-eco2,bench_refill3_candidates,1
+evm_top-eco2,bench_refill3_seen_after_cycles,14
+evm_top-eco2,bench_reg_access_cycles,6
+evm_top-eco2,bench_retire_per_kfeedback,234
+evm_top-eco2,bench_select_latency_cycles,9
+evm_top-eco2,bench_select_per_kcycle,1000
+evm_top-eco2,bench_shift_end_ns,2739
+evm_top-eco2,bench_shift_register_acks,46
+evm_top-eco2,bench_shift_start_ns,9
+evm_top-eco2,bench_slice0_events_per_100_cycles,54
+evm_top-eco2,bench_slice1_events_per_100_cycles,54
+evm_top-eco2,bench_slice2_events_per_100_cycles,54
+evm_top-eco2,bench_slice3_events_per_100_cycles,54
+evm_top-eco2,bench_steady_cycles,12000
+evm_top-eco2,bench_steady_end_ns,19068
+evm_top-eco2,bench_steady_start_ns,8150
+evm_top-eco2,bench_window_case_cycles,40
+evm_top-eco2,cell_area_um2,3806.01
+evm_top-eco2,core_area_um2,50899.8
+evm_top-eco2,die_area_um2,51144.5
+evm_top-eco2,excepted_endpoints,3344
+evm_top-eco2,exceptions,19
+evm_top-eco2,hold_slack_ns,0.005307
+evm_top-eco2,max_delays_ns,15.454
+evm_top-eco2,period_ns,0.909
+evm_top-eco2,power_mw,147.198
+evm_top-eco2,setup_slack_ns,0.003852
+evm_top-eco2,synth_cells,21100
+evm_top-eco2,timed_endpoints,22564
+evm_top-eco2,wire_length_um,299170

@@ -17,19 +17,25 @@ holds the notes for chip integration.
 
 ## Status
 
-**ECO 2 is commit e090050** (`runs/eco2.rst`), on release 1.2's top. Since
-ECO 1 the three core outputs fall through the clear pin of the core reset's
-last hold stage, a path that sign-off does not time. On release 1.2 it took
-528 ps at SS against the 509 ps that the `rst_n` bound leaves after the
-400 ps output budget, so a transfer could complete at the second `clk` edge
-after a fall of `rst_n`. ECO 2 gives 20 gates on the reset paths the SLVT
-cell of their own size, in place, with no cell added or moved and no net
-routed, and the outputs are low 433 ps after the fall.
+**ECO 2 is commit e090050** (`runs/eco2.rst`), on release 1.2's top, and is
+not yet a release. Since ECO 1 the three core outputs fall through the clear
+pin of the core reset's last hold stage, a path that sign-off does not time.
+On release 1.2 it took 528 ps at SS against the 509 ps that the `rst_n`
+bound leaves after the 400 ps output budget, so a transfer could complete at
+the second `clk` edge after a fall of `rst_n`. ECO 2 gives 20 gates on the
+reset paths the SLVT cell of their own size, in place, with no cell added or
+moved and no net routed, and the outputs are low 433 ps after the fall.
 `scripts/reset_arcs` now times every path through the clear pins in each
-rebuild, and stands in for sign-off there (`signoff/pending`, a `tool:`
-row). On a build of that commit in the working tree, `frozen`, `routing`,
-`parasitics`, `slack`, `clocks`, `electrical`, `corners` and the ECO's goals
-pass; the clean release run of that commit is recorded when it ends.
+rebuild and stands in for sign-off there (`signoff/pending`, a `tool:` row).
+The clean `make -j2 signoff` of commit e090050
+(`runs/release_1_3_candidate.rst`) gives SIGNOFF PASS at `evm_slice` (29
+checks) and SIGNOFF FAIL at `evm_top-eco2` on `record` alone, since
+`runs/signoff.csv` had no row for the new configuration: the other 31
+checks pass, `frozen`, `goals` and `lock` included. Both shift power runs,
+the runt round, the clear-arc round (which rejects release 1.2's top), every
+own script and the hand-off read-back pass. The rows were recorded from that
+build and committed after it, and release 1.3 waits for a clean run of a
+commit that holds them.
 
 **Release 1.2 is commit 583abf8** (`runs/release_1_2.rst`): release 1.1's
 database with ECO 1 (`runs/eco1.rst`). ECO 1 keeps `sel_ready`, `fb_ready`
@@ -48,9 +54,10 @@ passes on the ECO'd top, flat timing included (setup +3.9 ps at SS, hold
 +3.4 ps at FF), the runt round fails on release 1.1's RTL and passes on the
 patched copy, and the hand-off views were written and read back.
 
-Listed misses (`signoff/pending`): the ECO's `nets_rerouted` goal (23
+Listed misses (`signoff/pending`): ECO 1's `nets_rerouted` goal (23
 against 20, three clock trunk nets that the router moved beside the new
-routes), and the cell-count estimates (6,083 cells a slice and about 21,000
+routes), the clear arcs that sign-off cannot time (`scripts/reset_arcs`
+stands in), and the cell-count estimates (6,083 cells a slice and about 21,000
 at the top against estimates of 24,000 and 16,000, at the largest accepted
 pool depth), which is not a sign-off target.
 
@@ -63,8 +70,9 @@ setup sessions) are described there.
 PASS at both levels in every mode, but the design was not signed off: flat
 timing at the top missed by 9.9 ps on the core reset into slice 0.
 
-Not run: `antenna` is not applicable (the kit has no antenna rules), and no
-GDS was read back beyond sign-off's own DRC and LVS. The runt round runs in
+Not run: `antenna` is not applicable (the kit has no antenna rules), no
+GDS was read back beyond sign-off's own DRC and LVS, and `signoff run
+--release` was not run on `evm_top-eco2`. The runt round runs in
 RTL without delays, so the lag of the core reset behind the pin rests on the
 netlist's structure, and no run applies a reset pulse in `capture`.
 
@@ -74,6 +82,7 @@ netlist's structure, and no run applies a reset pulse in `capture`.
 | Hold at FF | +10.0 ps | +9.7 ps; every mode passes at SS and FF (+5.3 ps at worst) | sign-off `slack` |
 | One select and one feedback a cycle | 1,000 and 1,000 per 1,000 cycles | | bench `workload` |
 | Ports closed through any reset pulse | | no transfer at any edge after a runt pulse until the fill ends; fails on release 1.1 | `tests/cases/runt_round`, sign-off `mutants` |
+| Core outputs low 509 ps after `rst_n` falls, at SS | | 433 ps (267.7 ps at FF); every register within 909 ps; fails on release 1.2 | `scripts/reset_arcs` |
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
 | Clock-pin slew at TT, 60 ps | 16.7 ps | 52.2 ps | sign-off `clocks` |
 | Port-register skew, 45.5 ps | 7.3 ps | 38.0 ps | sign-off `clocks` |
@@ -82,7 +91,7 @@ netlist's structure, and no run applies a reset pulse in `capture`.
 | Static drop at peak, 0.5% slice, 1.9% top | 0.47% func, 0.21% shift | 1.51% func, 1.50% shift | sign-off `ir`, power runs |
 | Slice input edges, 60 ps at SS | | passes | sign-off `electrical` |
 | Hold buffers under 8% of cell area | 2.18% | 1.61% | `scripts/cell_mix.tcl` |
-| SLVT at most 25% of cells | 0.09% | 1.41% | `scripts/cell_mix.tcl` |
+| SLVT at most 25% of cells | 0.09% | 1.49% | `scripts/cell_mix.tcl` |
 | Slice utilization 53% | 52.8% at the floorplan | | `scripts/check_floorplan.tcl` |
 | 4:1 strip, channels at most 12 um | | 4.02:1 (453.2 x 112.9 um), 11.66 um channels, 11.8 um spine | `scripts/check_floorplan.tcl` |
 | At most 24 chains, within 10% | 3 of 308 to 309 | 11 of 322 to 323; 23 in all | `scripts/check_floorplan.tcl` |
@@ -92,8 +101,8 @@ netlist's structure, and no run applies a reset pulse in `capture`.
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
-Every figure in the table comes from the release run of commit 583abf8:
-the sign-off checks and power runs of `evm_slice` and `evm_top-eco1`,
+Every figure in the table comes from the clean run of commit e090050: the
+sign-off checks and power runs of `evm_slice` and `evm_top-eco2`,
 `scripts/own_checks` on its build, and the bench inside sign-off.
 Outlines: the slice is 101.52 x 68.58 um and the top 453.168 x 112.86 um.
 Timing and power that rest on the SRAMs' typical-only views are estimates.

@@ -462,8 +462,12 @@ test_bench_slice:
 test_bench_eco: $(ECO1)/copied
 	$(SIGNOFF) signoff/evm_top_eco2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco
 
+# the internal bounds, then the select latency and reg_ack bounds at the ports, which must
+# also fail once tightened below the figures that they reach
 test_bounds:
 	tests/cases/bound_check evm_top
+	tests/cases/port_bounds
+	$(MAKE) -f tests/cases/Makefile tight_port_bounds CHECK_DIR=$(BUILD)/checks
 
 test_flow:
 	$(MAKE) ci

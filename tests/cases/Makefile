@@ -15,7 +15,7 @@ CASES := $(CHECK_DIR)/cases
 OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: all misses unreadable scan_si_moved scan_enable_open lost_reset cell_overuse tight_clock \
-  skew_detour sram_moved old_outline late_reset
+  skew_detour sram_moved old_outline late_reset tight_port_bounds
 
 all: misses unreadable
 
@@ -133,3 +133,8 @@ unreadable_cell_mix:
 
 unreadable_check_floorplan:
 	$(call stops,BLOCK=evm_slice DB=$(MISSING).odb REPORT_DIR=$(MISSING) $(OPENROAD) scripts/check_floorplan.tcl)
+
+# port bounds, each set one below the worst figure of a passing run
+tight_port_bounds:
+	@mkdir -p $(CASES)
+	$(call rejects,tests/cases/port_bounds --tight,^PORT BOUNDS FAIL)

@@ -123,7 +123,9 @@ platform in `$FLOW_HOME/platforms/asap7`.
 
 - `make -j5 test` is the test command: the bench with mutants and coverage at both
   levels and on ECO 1's patched copy, the bench with the design's internal bounds bound in
-  (`tests/cases/bound_check`), the slice through global placement with its
+  (`tests/cases/bound_check`), the select latency and `reg_ack` bounds at the
+  top's ports (`tests/cases/port_bounds`, which must fail once each bound is set
+  one below the worst figure it reaches), the slice through global placement with its
   gate, the early sign-off of both levels on the databases that it places
   (the slice's globally placed, the top's placed), and the floorplan and scan
   checks. `.ci/run` runs it.

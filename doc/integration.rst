@@ -11,9 +11,10 @@ Malchow-EVM plan explains the floorplan and clocking in more detail. This
 page collects what the chip team needs to place, power, clock, time and test
 the block.
 
-Release 1.2 (commit 583abf8) and ECO 2 (commit e090050) changed only what
-the next section lists, and their records (``runs/release_1_2.rst`` and
-``runs/eco2.rst``) give the same figures elsewhere. The
+Release 1.2 (commit 583abf8) and release 1.3 (commit d246479) changed only
+what the next section lists, and their records (``runs/release_1_2.rst``,
+``runs/eco2.rst`` and ``runs/release_1_3.rst``) give the same figures
+elsewhere. The
 figures below come from release 1.1, ``make -j2 signoff`` from a
 clean checkout of commit fca8d32, and its sign-off runs; a ``build/`` path
 in a ``figure-source`` comment is a file of that run's checkout. Release
@@ -26,7 +27,7 @@ Changes since release 1.1
 -------------------------
 
 Release 1.2 is release 1.1's database with ECO 1 (``runs/eco1.rst``), and
-ECO 2 (``runs/eco2.rst``) is applied to release 1.2's. ECO 1 changed
+release 1.3 is release 1.2's with ECO 2 (``runs/eco2.rst``). ECO 1 changed
 three output gates of the top and added a branch of the core reset to them,
 in free sites, without moving a cell. ECO 2 gave 20 gates on the reset paths
 the SLVT cell of their own size, in place. For chip integration:
@@ -774,7 +775,7 @@ edges of ``clk``. A pulse of any width is a full reset, from 70 ps on
 pulse width on the synchronizers' clear pins at SS, for the edges that those
 pins see in the layout, with room for the input buffers under the 5% derate
 (see "Reset pulses" in the interface). Release 1.1 asked for one ``clk``
-cycle on ``rst_n``, and release 1.2 and ECO 2 have no such rule.
+cycle on ``rst_n``, and releases 1.2 and 1.3 have no such rule.
 
 .. list-table::
    :header-rows: 1

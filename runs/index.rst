@@ -301,6 +301,24 @@ Runs
      - 0
      - 0
      - 51,145 (453.2 x 112.9)
+   * - release 1.3: clean checkout of commit d246479, ``make -j2 signoff`` (:doc:`release_1_3`)
+     - ``evm_slice``
+     - routed, whole sign-off (SIGNOFF PASS, 29 passed), shift power run, own checks pass
+     - +63.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,962 (101.5 x 68.6)
+   * - release 1.3: clean checkout of commit d246479, ``make -j2 signoff`` (:doc:`release_1_3`)
+     - ``evm_top`` (``evm_top-eco2``)
+     - release 1.2's top, ECO 2, whole sign-off (SIGNOFF PASS, 32 passed), shift power run, runt and clear-arc rounds, own checks pass, hand-off read back
+     - +3.9
+     - 0
+     - +5.3 (capture, SS), +9.7 (FF)
+     - 0
+     - 0
+     - 51,145 (453.2 x 112.9)
 
 Placed timing is at SS with ideal clocks, scan flops, clock gates, 5% derates
 and the specification's uncertainty, from the flow's report
@@ -420,4 +438,10 @@ chains. On the placed top it judges the taps of all 22,862 placed cells,
 times 22,564 endpoints with the chains stitched, and matches the exceptions
 against the scan paths; it passes with nothing to fix. ``.ci/run`` on a
 fresh clone of commit e090050 passed in 1,495 s (25 minutes), at low
+priority beside the release 1.3 candidate's run.
+
+On commit d246479 ``.ci/run`` passed in 2,276 s (38 minutes), at low
 priority beside the release 1.3 run.
+Commit a0bb6d6 adds the port bounds (``tests/cases/port_bounds`` and its
+tightened case, about a minute beside the bound check), and ``.ci/run`` on
+it passed in 1,862 s (31 minutes), again beside the release 1.3 run.

@@ -17,25 +17,23 @@ holds the notes for chip integration.
 
 ## Status
 
-**ECO 2 is commit e090050** (`runs/eco2.rst`), on release 1.2's top, and is
-not yet a release. Since ECO 1 the three core outputs fall through the clear
-pin of the core reset's last hold stage, a path that sign-off does not time.
-On release 1.2 it took 528 ps at SS against the 509 ps that the `rst_n`
-bound leaves after the 400 ps output budget, so a transfer could complete at
-the second `clk` edge after a fall of `rst_n`. ECO 2 gives 20 gates on the
-reset paths the SLVT cell of their own size, in place, with no cell added or
-moved and no net routed, and the outputs are low 433 ps after the fall.
-`scripts/reset_arcs` now times every path through the clear pins in each
-rebuild and stands in for sign-off there (`signoff/pending`, a `tool:` row).
-The clean `make -j2 signoff` of commit e090050
-(`runs/release_1_3_candidate.rst`) gives SIGNOFF PASS at `evm_slice` (29
-checks) and SIGNOFF FAIL at `evm_top-eco2` on `record` alone, since
-`runs/signoff.csv` had no row for the new configuration: the other 31
-checks pass, `frozen`, `goals` and `lock` included. Both shift power runs,
-the runt round, the clear-arc round (which rejects release 1.2's top), every
-own script and the hand-off read-back pass. The rows were recorded from that
-build and committed after it, and release 1.3 waits for a clean run of a
-commit that holds them.
+**Release 1.3 is commit d246479** (`runs/release_1_3.rst`): release 1.2's
+database with ECO 2 (`runs/eco2.rst`). Since ECO 1 the three core outputs
+fall through the clear pin of the core reset's last hold stage, a path that
+sign-off does not time. On release 1.2 it took 528 ps at SS against the 509
+ps that the `rst_n` bound leaves after the 400 ps output budget, so a
+transfer could complete at the second `clk` edge after a fall of `rst_n`.
+ECO 2 gives 20 gates on the reset paths the SLVT cell of their own size, in
+place, with no cell added or moved and no net routed, and the outputs are
+low 433 ps after the fall. `scripts/reset_arcs` times every path through the
+clear pins in each rebuild and stands in for sign-off there
+(`signoff/pending`, a `tool:` row). Built from a clean checkout by `make -j2
+signoff`, it gives SIGNOFF PASS at `evm_slice` (29 checks) and at
+`evm_top-eco2` (32 checks, `frozen`, `goals`, `lock` and `record`
+included) in `func`, `capture` and `shift`. Both shift power runs, the runt
+round, the clear-arc round (which rejects release 1.2's top), every own
+script and the hand-off read-back pass. The commit before it, e090050, built
+the same layout and failed only `record` (`runs/release_1_3_candidate.rst`).
 
 **Release 1.2 is commit 583abf8** (`runs/release_1_2.rst`): release 1.1's
 database with ECO 1 (`runs/eco1.rst`). ECO 1 keeps `sel_ready`, `fb_ready`
@@ -46,20 +44,21 @@ are unchanged: `make` builds release 1.1's top, applies
 `eco/eco1_runt_reset.patch` to a copy under `build/eco1`, and the scripted
 stage `flow/evm_top_eco1/eco1.tcl` copies the patched cones into the routed
 top, an all-layer ECO that adds 8 cells, removes 4 and moves none. Built from
-a clean checkout by `make -j2 signoff`, it gives SIGNOFF PASS at `evm_slice` (29 checks) and SIGNOFF OPEN at
-`evm_top-eco1` in `func`, `capture` and `shift`: 31 checks pass, `frozen`
-and `lock` included, and only the ECO's own `nets_rerouted` goal is open, so
-the ECO'd top is not fully signed off. Both shift power runs pass. Every own script
-passes on the ECO'd top, flat timing included (setup +3.9 ps at SS, hold
+a clean checkout by `make -j2 signoff`, it gave SIGNOFF PASS at `evm_slice` (29 checks) and SIGNOFF OPEN at
+`evm_top-eco1` in `func`, `capture` and `shift`: 31 checks passed, `frozen`
+and `lock` included, and only the ECO's own `nets_rerouted` goal was open, so
+the ECO'd top was not fully signed off. Both shift power runs passed. Every own script
+passed on the ECO'd top, flat timing included (setup +3.9 ps at SS, hold
 +3.4 ps at FF), the runt round fails on release 1.1's RTL and passes on the
 patched copy, and the hand-off views were written and read back.
 
-Listed misses (`signoff/pending`): ECO 1's `nets_rerouted` goal (23
-against 20, three clock trunk nets that the router moved beside the new
-routes), the clear arcs that sign-off cannot time (`scripts/reset_arcs`
-stands in), and the cell-count estimates (6,083 cells a slice and about 21,000
-at the top against estimates of 24,000 and 16,000, at the largest accepted
-pool depth), which is not a sign-off target.
+Listed misses (`signoff/pending`): the clear arcs that sign-off cannot time
+(`scripts/reset_arcs` stands in), the cell-count estimates (6,083 cells a
+slice and about 21,000 at the top against estimates of 24,000 and 16,000, at
+the largest accepted pool depth), which is not a sign-off target, and ECO 1's
+`nets_rerouted` goal (23 against 20, three clock trunk nets that the router
+moved beside the new routes), which binds only release 1.2's configuration
+(`signoff/evm_top_eco1.toml`).
 
 **Release 1.1 is commit fca8d32** (`runs/release_1_1.rst`): SIGNOFF PASS at
 `evm_slice` and `evm_top` in every mode, flat timing included. Its changes
@@ -70,9 +69,9 @@ setup sessions) are described there.
 PASS at both levels in every mode, but the design was not signed off: flat
 timing at the top missed by 9.9 ps on the core reset into slice 0.
 
-Not run: `antenna` is not applicable (the kit has no antenna rules), no
-GDS was read back beyond sign-off's own DRC and LVS, and `signoff run
---release` was not run on `evm_top-eco2`. The runt round runs in
+`signoff run --release` on the release build passes at both levels.
+Not run: `antenna` is not applicable (the kit has no antenna rules), and no
+GDS was read back beyond sign-off's own DRC and LVS. The runt round runs in
 RTL without delays, so the lag of the core reset behind the pin rests on the
 netlist's structure, and no run applies a reset pulse in `capture`.
 
@@ -84,6 +83,7 @@ netlist's structure, and no run applies a reset pulse in `capture`.
 | Ports closed through any reset pulse | | no transfer at any edge after a runt pulse until the fill ends; fails on release 1.1 | `tests/cases/runt_round`, sign-off `mutants` |
 | Core outputs low 509 ps after `rst_n` falls, at SS | | 433 ps (267.7 ps at FF); every register within 909 ps; fails on release 1.2 | `scripts/reset_arcs` |
 | Select within 10 cycles | 9 at most, 8 uncontended | | bench `workload`, `latency` |
+| Select by k + 25 under contention, `reg_ack` within 7 and 3 `reg_clk` edges | | 20 cycles at worst; 5 and 1 edges | `tests/cases/port_bounds` |
 | Clock-pin slew at TT, 60 ps | 16.7 ps | 52.2 ps | sign-off `clocks` |
 | Port-register skew, 45.5 ps | 7.3 ps | 38.0 ps | sign-off `clocks` |
 | Skew across the hierarchy, 100 ps | 25.3 ps SS, 17.2 ps FF | 83.6 ps SS, 49.2 ps FF, every mode | `scripts/clock_skew` |
@@ -101,9 +101,11 @@ netlist's structure, and no run applies a reset pulse in `capture`.
 | Coverage, 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Layers: slice to M6, top to M7 | M6 | M7 | sign-off `routing` |
 
-Every figure in the table comes from the clean run of commit e090050: the
+Every figure in the table comes from the clean run of commit d246479: the
 sign-off checks and power runs of `evm_slice` and `evm_top-eco2`,
-`scripts/own_checks` on its build, and the bench inside sign-off.
+`scripts/own_checks` on its build, and the bench inside sign-off. The port
+bounds row comes from `tests/cases/port_bounds`, added after the release, in
+`.ci/run` on commit a0bb6d6.
 Outlines: the slice is 101.52 x 68.58 um and the top 453.168 x 112.86 um.
 Timing and power that rest on the SRAMs' typical-only views are estimates.
 The top's drop counts each slice at its own run's 29.3 mW.
